@@ -1,0 +1,525 @@
+Hualalai-GMM interface
+======================
+
+This note gives what an integrator or a testbench sees at the ports and registers of ``gmm_top``.
+The arithmetic, the DRAM tables and the internal units are in the specification (``plan.rst``).
+Every transfer is an AXI handshake: a beat moves in a cycle where both valid and ready are high at a rising edge of the port's clock.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock, 1.000 GHz
+   * - ``lite_clk``
+     - in
+     - 1
+     - register clock, 500 MHz, divided from the core clock, rising with every second rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, asserted asynchronously, released through a synchroniser
+   * - ``lite_rst_n``
+     - in
+     - 1
+     - register block reset, active low, asserted asynchronously, released through a synchroniser
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional mode
+   * - ``scan_mode``
+     - in
+     - 1
+     - test mode, bypasses the reset synchronisers, 0 in functional mode
+   * - ``scan_in[11:0]``
+     - in
+     - 12
+     - scan chain inputs
+   * - ``scan_out[11:0]``
+     - out
+     - 12
+     - scan chain outputs (driven low by the RTL and connected by the scan step)
+
+Feature stream (slave, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``feat_tvalid``
+     - in
+     - 1
+     -
+   * - ``feat_tready``
+     - out
+     - 1
+     -
+   * - ``feat_tdata[63:0]``
+     - in
+     - 64
+     - eight signed 8-bit feature values, byte ``k`` is dimension ``8*b + k`` of beat ``b``
+   * - ``feat_tid[1:0]``
+     - in
+     - 2
+     - stream
+   * - ``feat_tlast``
+     - in
+     - 1
+     - set on the fifth beat of a frame
+   * - ``feat_stream_ready[3:0]``
+     - out
+     - 4
+     - bit ``s`` set while stream ``s`` takes feature beats
+
+Senone ID stream (slave, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``sen_tvalid``
+     - in
+     - 1
+     -
+   * - ``sen_tready``
+     - out
+     - 1
+     -
+   * - ``sen_tdata[31:0]``
+     - in
+     - 32
+     - senone ID in ``[15:0]``, bits ``[31:16]`` are ignored
+   * - ``sen_tid[1:0]``
+     - in
+     - 2
+     - stream
+   * - ``sen_tlast``
+     - in
+     - 1
+     - set on the last ID of the stream's list for the frame
+   * - ``sen_stream_ready[3:0]``
+     - out
+     - 4
+     - bit ``s`` set while stream ``s`` takes IDs
+
+Score stream (master, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``score_tvalid``
+     - out
+     - 1
+     -
+   * - ``score_tready``
+     - in
+     - 1
+     - must not depend on ``feat_`` or ``sen_`` transfers
+   * - ``score_tdata[63:0]``
+     - out
+     - 64
+     - score beat, see below
+   * - ``score_tid[1:0]``
+     - out
+     - 2
+     - stream
+   * - ``score_tlast``
+     - out
+     - 1
+     - set on the last score of the stream's frame
+
+.. list-table:: Score beat
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - ``[15:0]``
+     - senone ID, as received
+   * - ``[35:16]``
+     - score, 20-bit two's complement
+   * - ``[47:36]``
+     - frame epoch of the stream when the ID was accepted
+   * - ``[48]``
+     - 1 when the score came from the score cache
+   * - ``[49]``
+     - 1 when a DRAM read for this senone returned an error response (the score is then ``-524288``)
+   * - ``[63:50]``
+     - zero
+
+DRAM read master (AXI4, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``m_axi_arvalid``
+     - out
+     - 1
+     -
+   * - ``m_axi_arready``
+     - in
+     - 1
+     -
+   * - ``m_axi_arid[3:0]``
+     - out
+     - 4
+     - reset generation of the core
+   * - ``m_axi_araddr[39:0]``
+     - out
+     - 40
+     - byte address, 32-byte aligned
+   * - ``m_axi_arlen[7:0]``
+     - out
+     - 8
+     - beats minus one (1, 2 or 15)
+   * - ``m_axi_rvalid``
+     - in
+     - 1
+     -
+   * - ``m_axi_rready``
+     - out
+     - 1
+     -
+   * - ``m_axi_rid[3:0]``
+     - in
+     - 4
+     -
+   * - ``m_axi_rdata[255:0]``
+     - in
+     - 256
+     -
+   * - ``m_axi_rresp[1:0]``
+     - in
+     - 2
+     - ``00`` OKAY, any other value is an error
+   * - ``m_axi_rlast``
+     - in
+     - 1
+     -
+
+ARSIZE is 32 bytes (``3'b101``), ARBURST is INCR (``2'b01``), ARCACHE is ``4'b0011`` and ARPROT is ``3'b000``.
+These are not ports, and the integration ties them.
+Bursts never cross a 4 KB boundary.
+The read master never issues a write.
+
+Register interface (AXI4-Lite slave, ``lite_clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+   * - ``s_axil_awvalid``, ``s_axil_awready``
+     - in, out
+     - 1
+   * - ``s_axil_awaddr[11:0]``
+     - in
+     - 12
+   * - ``s_axil_wvalid``, ``s_axil_wready``
+     - in, out
+     - 1
+   * - ``s_axil_wdata[31:0]``
+     - in
+     - 32
+   * - ``s_axil_wstrb[3:0]``
+     - in
+     - 4
+   * - ``s_axil_bvalid``, ``s_axil_bready``
+     - out, in
+     - 1
+   * - ``s_axil_bresp[1:0]``
+     - out
+     - 2
+   * - ``s_axil_arvalid``, ``s_axil_arready``
+     - in, out
+     - 1
+   * - ``s_axil_araddr[11:0]``
+     - in
+     - 12
+   * - ``s_axil_rvalid``, ``s_axil_rready``
+     - out, in
+     - 1
+   * - ``s_axil_rdata[31:0]``
+     - out
+     - 32
+   * - ``s_axil_rresp[1:0]``
+     - out
+     - 2
+
+The slave takes one write (address and data, in either order or together) and one read at a time.
+A write is answered on B in the cycle after both its address and data are taken, and a read on R in the cycle after its address is taken.
+``s_axil_wstrb`` is honoured byte by byte on read-write registers.
+Bits ``[1:0]`` of an address are ignored.
+
+Streams and frames
+------------------
+
+Each of the four streams (``tid``) moves through IDLE, LOAD, CODE, SCORE and DRAIN.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - entered when
+     - ``feat_stream_ready[s]``
+     - ``sen_stream_ready[s]``
+   * - IDLE
+     - the core leaves reset, or the stream leaves DRAIN
+     - 1
+     - 0
+   * - LOAD
+     - the first feature beat of the frame is taken
+     - 1
+     - 0
+   * - CODE
+     - the fifth feature beat is taken
+     - 0
+     - 1
+   * - SCORE
+     - the coarse pass of the stream has chosen its codeword
+     - 0
+     - 1
+   * - DRAIN
+     - the ID beat with ``sen_tlast`` is taken
+     - 0
+     - 0
+
+A list that ends during CODE goes to DRAIN at once, and the coarse pass still completes.
+A stream leaves DRAIN when all of these hold: its list's last ID is in, it has sent as many scores as it accepted IDs, no senone of the stream is in flight, and no score-cache fill of the stream is waiting.
+Its frame epoch (12 bits, zero after a core reset) then advances by one, modulo 4096.
+
+A partner offers a beat for stream ``s`` only while bit ``s`` of that port's ready vector is set.
+Each port is a single AXI4-Stream and blocks at its head, so the ready vector is what lets a partner choose a beat that will move.
+A bit falls only in the cycle in which its own port takes the beat that ends the state (the fifth feature beat, or the ID with ``sen_tlast``).
+It rises when the stream enters the state in which the port takes beats again.
+``feat_tready`` and ``sen_tready`` do not depend on the ready vectors.
+
+A beat offered against a clear bit is taken in its turn and discarded.
+It sets the sticky event FEAT_PROTOCOL or SEN_PROTOCOL and changes no stream state.
+A feature beat whose ``feat_tlast`` disagrees with its position (set on beats 0 to 3, or clear on beat 4) is used as if it agreed, and sets FEAT_PROTOCOL.
+
+Feature beats of different streams may interleave.
+Within a stream, beat ``b`` of a frame carries dimensions ``8*b`` to ``8*b+7``.
+
+Scores
+------
+
+Every accepted ID gets exactly one score beat, with the same ``tid`` and senone ID.
+Scores leave in any order, both across and within streams.
+``score_tlast`` is set on the score beat after which the stream has sent a score for every ID of its frame.
+A score is bit-exact against the scoring model of the specification, computed with the stream's features and codeword of the frame in which the ID was accepted.
+
+The score of a senone that is requested again in the same frame is the same value.
+Whether it comes from the cache (bit 48) or from the in-flight senone depends on timing.
+
+When an ID hits in the score cache and nothing else contends, its score beat is valid on ``score_tdata`` within seven ``clk`` cycles of the cycle in which ``sen_`` took the ID.
+``score_tready`` is never required to wait for an input port.
+
+Register map
+------------
+
+All registers are 32 bits wide.
+Unused bits read as zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - ``0x000``
+     - ID
+     - RO
+     - ``0x474D4D01``
+     - identification
+   * - ``0x004``
+     - CTRL
+     - WO
+     - 0
+     - bit 0 START, write 1 to issue the start command
+   * - ``0x008``
+     - STATUS
+     - RO
+     - see below
+     - bit 0 CORE_RESET, bit 1 CMD_PENDING, bit 2 RUNNING, bits [7:4] GENERATION, bits [11:8] stream IDLE flags
+   * - ``0x00C``
+     - EVENTS
+     - RO, clear on read
+     - 0
+     - bit 0 FEAT_PROTOCOL, bit 1 SEN_PROTOCOL, bit 2 READ_ERROR
+   * - ``0x010``
+     - HDR_BASE_LO
+     - RW
+     - 0
+     - header table base, bits [31:7] (bits [6:0] read 0)
+   * - ``0x014``
+     - HDR_BASE_HI
+     - RW
+     - 0
+     - header table base, bits [39:32] in [7:0]
+   * - ``0x018``
+     - GAU_BASE_LO
+     - RW
+     - 0
+     - Gaussian record base, bits [31:7]
+   * - ``0x01C``
+     - GAU_BASE_HI
+     - RW
+     - 0
+     - Gaussian record base, bits [39:32]
+   * - ``0x020``
+     - CB_BASE_LO
+     - RW
+     - 0
+     - codebook base, bits [31:12] (4 KB aligned)
+   * - ``0x024``
+     - CB_BASE_HI
+     - RW
+     - 0
+     - codebook base, bits [39:32]
+   * - ``0x028``
+     - SCORE_SHIFT
+     - RW
+     - 0
+     - bits [3:0], right shift of the distance sum
+   * - ``0x030``
+     - SCORES_SENT
+     - RO
+     - 0
+     - score beats sent since the core reset
+   * - ``0x034``
+     - CACHE_HITS
+     - RO
+     - 0
+     - IDs answered from the score cache
+   * - ``0x038``
+     - CACHE_MISSES
+     - RO
+     - 0
+     - IDs that took a tracker entry
+   * - ``0x03C``
+     - MERGES
+     - RO
+     - 0
+     - IDs merged into an in-flight senone
+   * - ``0x040``
+     - GAUSSIANS
+     - RO
+     - 0
+     - Gaussians scored by the lanes
+
+Counters are kept in the core domain, count modulo 2^32, and clear on a core reset.
+A read of an offset that is not in the table, or a write to an offset other than CTRL and the RW registers, is answered with SLVERR and has no effect.
+All other accesses are answered with OKAY.
+
+STATUS
+~~~~~~
+
+- CORE_RESET is 1 from the assertion of ``rst_n`` until the cache sweep after its release has ended.
+- CMD_PENDING is 1 from a write of START until the core has taken the command.
+- RUNNING is 1 once the core has completed a start command, and 0 after a core reset.
+- GENERATION is the core's current reset generation, which is the value on ``m_axi_arid``.
+- Bit ``8+s`` is 1 while stream ``s`` is IDLE and the core is running.
+
+Start command
+~~~~~~~~~~~~~
+
+A write of 1 to CTRL bit 0 sets CMD_PENDING.
+The register block holds the command until the core takes it, so a command is never lost or taken twice.
+The core takes it only when it is out of reset and its cache sweep is over, so a command written during a core reset is carried out after it.
+When a stopped core takes START it copies HDR_BASE, GAU_BASE, CB_BASE and SCORE_SHIFT into its own registers, reads the codebook from DRAM (80 beats, in five bursts of 16), and then sets RUNNING.
+The stream ready vectors and ``sen_tready`` and ``feat_tready`` stay low until RUNNING.
+A START taken while the core is already running is acknowledged and has no effect, so later writes to the base registers do not reach a running core.
+A write of 0 to CTRL bit 0 does nothing.
+
+Events
+~~~~~~
+
+The core holds each event until it is read.
+A read of EVENTS returns the held bits and clears exactly those bits.
+An event raised in the same cycle as the clear stays set.
+The core's event bits are cleared by a core reset, not by ``lite_rst_n``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - what it does alone
+   * - ``rst_n``
+     - Stops the core: every stream goes to IDLE, the tracker, buffers, queues, counters, events and epochs clear, RUNNING clears, and the reset generation advances by one.  After release, both score caches are swept invalid (2,048 cycles).  During the sweep ``m_axi_rready`` is 1, every R beat is taken and dropped, and no read is issued.  The ready outputs of ``feat_``, ``sen_`` and ``score_`` (``score_tvalid``) are 0 from the moment the core's logic is reset until the core runs again after a START.  The register block keeps its contents and answers accesses, and STATUS shows CORE_RESET.
+   * - ``lite_rst_n``
+     - Resets the register block: the base registers, SCORE_SHIFT and a pending command clear, and the AXI4-Lite slave drops any access in progress.  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while the block is in reset.  Scoring goes on undisturbed with the settings that the core copied at its last start.  Events and counters are kept, since they live in the core.
+   * - both
+     - As both of the above.  The reset generation restarts from 1, so it may equal that of reads still owed from before the reset.  The sweep drain is what keeps those beats out.
+
+The DRAM controller does not reset with the block.
+It must return every read that it accepted within 2,048 cycles of the release of ``rst_n``, so that the drain during the sweep takes them all.
+Beats that come later carry an older reset generation in ``m_axi_rid`` (when only ``rst_n`` was asserted) and are also taken and dropped.
+
+Every synchroniser output passes two more flip-flops before it resets any logic or enables any clock gate, so a reset reaches all registers of a domain in the same cycle, at assertion as at release.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - the same senone requested twice in one frame while the first is in flight
+     - the second is merged into the in-flight senone, and both get the same score in separate beats, in either order
+   * - a merge in the same cycle as the senone's completion, or after the completion while its scores are still being sent
+     - the merged request is answered with the completed score.  The tracker entry is freed only when its score is in the cache, every lookup that read the cache before the fill has passed the tracker check, and it has sent a score for each request it holds.
+   * - a lookup and a fill on the same cache SRAM in one cycle
+     - the fill goes first and the lookup waits one cycle, so a lookup sees every fill written before it
+   * - the same senone ID in two streams
+     - two independent requests with separate tracker entries and cache entries
+   * - two lanes and an R write on one parameter buffer in one cycle
+     - the lanes go first, in a fixed rotating order, and the R write waits in its landing FIFO.  Lane progress never depends on R writes, and R beats are back-pressured only when a landing FIFO is full.
+   * - a START written while the core is in reset
+     - held pending and carried out after the sweep
+   * - an AXI4-Lite read and write in the same cycle
+     - both are taken, and the read returns the value before the write
+   * - an EVENTS read in the cycle an event is raised
+     - the read returns the bit as it was, and the new event stays set
+   * - a beat offered against a clear ready bit
+     - taken in turn, discarded, sticky protocol event set
+   * - an R beat with an error response
+     - the senone it belongs to gets score ``-524288`` with bit 49 set, READ_ERROR is raised, and the result is not written to the cache
+   * - an R beat with an ``m_axi_rid`` that is not the current generation
+     - taken and dropped
