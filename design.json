@@ -6,20 +6,25 @@
     "rtl/reset_sync.sv",
     "rtl/sram_256x128.sv",
     "rtl/sram_2048x39.sv",
+    "rtl/reg_bank.sv",
+    "rtl/fifo.sv",
+    "rtl/rr_arbiter.sv",
     "rtl/logadd_table.sv",
     "rtl/feat_in.sv",
-    "rtl/feat_rf.sv",
     "rtl/sen_in.sv",
     "rtl/sched.sv",
     "rtl/score_cache.sv",
+    "rtl/score_out.sv",
+    "rtl/regs.sv",
+    "rtl/feat_rf.sv",
     "rtl/axi_rd.sv",
+    "rtl/buffer_member.sv",
+    "rtl/landing_fifo.sv",
     "rtl/param_buf.sv",
     "rtl/lane.sv",
     "rtl/coarse.sv",
     "rtl/logadd.sv",
     "rtl/score_engine.sv",
-    "rtl/score_out.sv",
-    "rtl/regs.sv",
     "rtl/gmm_top.sv"
   ],
   "inc": [],
@@ -31,7 +36,7 @@
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "gmm_tb",
-    "files": ["model/gmm_model.sv", "tb/gmm_tables.sv", "tb/gmm_dram.sv", "tb/gmm_tb.sv"],
+    "files": ["rtl/gmm_pkg.sv", "model/gmm_model.sv", "tb/gmm_tables.sv", "tb/gmm_dram.sv", "tb/gmm_tb.sv"],
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=timing +seed=2", "+test=stress +seed=1", "+test=stress +seed=2",

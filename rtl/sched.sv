@@ -76,6 +76,17 @@ module sched
   output logic                      count_merge
 );
 
+  // CHECKS ARMED
+  // Assertions wait for the first reset, because every register starts at
+  // random.  Nothing but the assertions reads this flag.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENTRIES = TRACK_ENTRIES;
   localparam int PENDING_W = 8;
   localparam int FILL_DEPTH = 4;
@@ -1339,17 +1350,17 @@ module sched
 
     // ENTRY ASSERTIONS
     a_free_answered : assert property (@(posedge clk)
-      rst | ~(free_here) | (live_q & done_q & visible_q & (pending_q == '0) & ~merge_here & ~replay_here));
+      rst | ~checks_armed | ~(free_here) | (live_q & done_q & visible_q & (pending_q == '0) & ~merge_here & ~replay_here));
     a_alloc_free : assert property (@(posedge clk)
-      rst | ~(alloc_here) | (~live_q));
+      rst | ~checks_armed | ~(alloc_here) | (~live_q));
     a_merge_live : assert property (@(posedge clk)
-      rst | ~(merge_here) | (live_q & ~(pending_q == '1)));
+      rst | ~checks_armed | ~(merge_here) | (live_q & ~(pending_q == '1)));
     a_replay_owed : assert property (@(posedge clk)
-      rst | ~(replay_here) | (live_q & done_q & (pending_q != '0)));
+      rst | ~checks_armed | ~(replay_here) | (live_q & done_q & (pending_q != '0)));
     a_done_once : assert property (@(posedge clk)
-      rst | ~(complete_here) | (live_q & ~done_q));
+      rst | ~checks_armed | ~(complete_here) | (live_q & ~done_q));
     a_beat_live : assert property (@(posedge clk)
-      rst | ~((beat_valid & (beat_entry == 6'(e)))) | (live_q & ~need_header_q));
+      rst | ~checks_armed | ~((beat_valid & (beat_entry == 6'(e)))) | (live_q & ~need_header_q));
   end
 
   // COUNTER PULSES
@@ -1376,14 +1387,14 @@ module sched
 
   // ASSERTIONS
   a_alloc_room : assert property (@(posedge clk)
-    rst | ~(check_alloc) | (free_count != 7'd0));
+    rst | ~checks_armed | ~(check_alloc) | (free_count != 7'd0));
   a_fill_room : assert property (@(posedge clk)
-    rst | ~(fill_push) | (~fill_used[fill_write] | fill_pop));
+    rst | ~checks_armed | ~(fill_push) | (~fill_used[fill_write] | fill_pop));
   a_push_room : assert property (@(posedge clk)
-    rst | ~(push_valid) | (score_free != 4'd0));
+    rst | ~checks_armed | ~(push_valid) | (score_free != 4'd0));
   a_beat_pair : assert property (@(posedge clk)
-    rst | ~(hdr_beat_valid & hdr_beat_index) | ((beat_entry == hdr_beat_entry) & ~beat_index));
+    rst | ~checks_armed | ~(hdr_beat_valid & hdr_beat_index) | ((beat_entry == hdr_beat_entry) & ~beat_index));
   a_done_known : assert property (@(posedge clk)
-    rst | ~(done_valid) | (entry_live[done_entry]));
+    rst | ~checks_armed | ~(done_valid) | (entry_live[done_entry]));
 
 endmodule

@@ -25,6 +25,17 @@ module score_cache
   output logic                      sweep_active
 );
 
+  // CHECKS ARMED
+  // Assertions wait for the first reset, because every register starts at
+  // random.  Nothing but the assertions reads this flag.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int CACHES = 2;
   localparam int WORD_W = 39;
   localparam int VALID_BIT = 38;
@@ -359,8 +370,8 @@ module score_cache
 
   // ASSERTIONS
   a_one_access : assert property (@(posedge clk)
-    rst | (~(scrub_read & ((fill_grant != 2'b00) | (lookup_grant != 2'b00)))));
+    rst | ~checks_armed | (~(scrub_read & ((fill_grant != 2'b00) | (lookup_grant != 2'b00)))));
   a_fill_first : assert property (@(posedge clk)
-    rst | (~((fill_grant & lookup_grant) != 2'b00)));
+    rst | ~checks_armed | (~((fill_grant & lookup_grant) != 2'b00)));
 
 endmodule

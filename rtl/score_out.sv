@@ -29,6 +29,17 @@ module score_out
   output logic [1:0]                sent_stream
 );
 
+  // CHECKS ARMED
+  // Assertions wait for the first reset, because every register starts at
+  // random.  Nothing but the assertions reads this flag.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int STORE_DEPTH = 8;
   localparam int DATA_W = 2 + EPOCH_W + SCORE_W + SENONE_W;
   localparam int BEAT_W = DATA_W + 3;
@@ -147,6 +158,6 @@ module score_out
 
   // ASSERTIONS
   a_room : assert property (@(posedge clk)
-    rst | ~(push_valid) | (score_free != 4'd0));
+    rst | ~checks_armed | ~(push_valid) | (score_free != 4'd0));
 
 endmodule

@@ -54,6 +54,17 @@ module sen_in
   input  logic [1:0]                sent_stream
 );
 
+  // CHECKS ARMED
+  // Assertions wait for the first reset, because every register starts at
+  // random.  Nothing but the assertions reads this flag.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int QUEUE_DEPTH = 4;
   localparam int OWED_W = 16;
   localparam int QUEUED_W = 4;
@@ -506,14 +517,14 @@ module sen_in
   // ASSERTIONS
   for (genvar s = 0; s < STREAMS; s++) begin : g_check
     a_score_per_id : assert property (@(posedge clk)
-      rst | ~((push_valid & (push_stream == 2'(s)))) | (owed[s] != '0));
+      rst | ~checks_armed | ~((push_valid & (push_stream == 2'(s)))) | (owed[s] != '0));
     a_sent_per_push : assert property (@(posedge clk)
-      rst | ~((sent_valid & (sent_stream == 2'(s)))) | (queued[s] != '0));
+      rst | ~checks_armed | ~((sent_valid & (sent_stream == 2'(s)))) | (queued[s] != '0));
     a_owed_range : assert property (@(posedge clk)
-      rst | (owed[s] != '1));
+      rst | ~checks_armed | (owed[s] != '1));
   end
 
   a_queue_room : assert property (@(posedge clk)
-    rst | ~(queue_push) | ((queue_count < 3'(QUEUE_DEPTH)) | queue_pop));
+    rst | ~checks_armed | ~(queue_push) | ((queue_count < 3'(QUEUE_DEPTH)) | queue_pop));
 
 endmodule
