@@ -339,7 +339,7 @@ Scores leave in any order, both across and within streams.
 ``score_tlast`` is set on the score beat after which the stream has sent a score for every ID of its frame.
 A score is bit-exact against the scoring model of the specification, computed with the stream's features and codeword of the frame in which the ID was accepted.
 
-The score of a senone that is requested again in the same frame is the same value.
+The score of a senone that is requested again in the same frame is the same value, unless a read error hit one of its fetches.
 Whether it comes from the cache (bit 48) or from the in-flight senone depends on timing.
 
 When an ID hits in the score cache and nothing else contends, its score beat is valid on ``score_tdata`` within seven ``clk`` cycles of the cycle in which ``sen_`` took the ID.
@@ -462,7 +462,9 @@ The core takes it only when it is out of reset and its cache sweep is over, so a
 When a stopped core takes START it copies HDR_BASE, GAU_BASE, CB_BASE and SCORE_SHIFT into its own registers, reads the codebook from DRAM (80 beats, in five bursts of 16), and then sets RUNNING.
 The stream ready vectors and ``sen_tready`` and ``feat_tready`` stay low until RUNNING.
 A START taken while the core is already running is acknowledged and has no effect, so later writes to the base registers do not reach a running core.
-A write of 0 to CTRL bit 0 does nothing.
+A write of 0 to CTRL bit 0, or a write with ``s_axil_wstrb[0]`` low, does nothing.
+A read of CTRL returns 0.
+A START written while the codebook is loading is taken after the load and has no effect.
 
 Events
 ~~~~~~
@@ -504,7 +506,9 @@ Where requests meet
    * - the same senone requested twice in one frame while the first is in flight
      - the second is merged into the in-flight senone, and both get the same score in separate beats, in either order
    * - a merge in the same cycle as the senone's completion, or after the completion while its scores are still being sent
-     - the merged request is answered with the completed score.  The tracker entry is freed only when its score is in the cache, every lookup that read the cache before the fill has passed the tracker check, and it has sent a score for each request it holds.
+     - the merged request is answered with the completed score.  The tracker entry is freed only when its score has been in the cache for three cycles (or it completed with an error, which is not cached), every request it holds has its score queued, and no merge into it arrives in that cycle.
+   * - a request that read the cache before a fill, then waited at the head of the lookup pipeline until the entry was freed
+     - it misses and takes a new entry, so the senone is fetched and scored a second time in the frame.  Both scores are equal unless a read error hit one of the fetches.  CACHE_MISSES counts both.
    * - a lookup and a fill on the same cache SRAM in one cycle
      - the fill goes first and the lookup waits one cycle, so a lookup sees every fill written before it
    * - the same senone ID in two streams
