@@ -22,6 +22,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Clocks, resets and scan ports, and every port in shift mode, which the
+# locked budgets leave out.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.350]
+output_ns = [0.0, 0.350]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
