@@ -1,0 +1,40 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size design at ``LANES = 8``, on the SS corner with the functional SDC.
+Slack is in ps, areas in um2.
+A record of each run that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cell area
+     - record
+   * - place-1
+     - (flow under development)
+     - 3_3_place, repair stopped
+     - -2,183
+     - -23,104,142
+     - not timed
+     - not run
+     - not run
+     - 13,511 (synthesis)
+     - ``place-1.rst``
+   * - place-2
+     - ``1558710``
+     - 3_3_place and a trial global route
+     - 0 (placement RC), -38.8 (global-route RC)
+     - 0, -3,030
+     - not timed (ideal clocks)
+     - 0
+     - not run
+     - 14,820
+     - ``place-1.rst``

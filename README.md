@@ -1,0 +1,80 @@
+# Hualalai-GMM
+
+Hualalai-GMM is the Gaussian-mixture acoustic scorer of a vehicle-cabin speech chip.
+Up to four recognizers share it.
+For each stream and frame it takes a 40-dimension feature vector and a list of senone IDs, fetches the selected Gaussians of each senone from DRAM over a 256-bit AXI4 port, scores them in eight lanes, caches the senone scores per frame, and returns a 20-bit log score for every ID.
+It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built for 1.000 GHz at the SS corner (0.63 V, 100 C).
+
+<img src="runs/place.png" width="300" alt="placed design: L outline, score caches in the west leg, parameter buffers along the south edge">
+
+The picture is the placed design of run place-2 (commit `1558710`): the notch is the empty north-east quarter.
+
+**Status: not signed off.** The design has been placed at full size; clock tree, routing, GDS and the whole sign-off run are still open.
+
+## Targets and measured figures
+
+Figures come from the commit named in each row, on the full design at `LANES = 8`.
+
+| target | limit | measured | source |
+|---|---|---|---|
+| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | bench, commit `7f5aa93` |
+| cache-hit latency, ID taken to score valid | at most 7 cycles | at most 7, asserted in every bench run | bench, commit `7f5aa93` |
+| bench runs on the RTL | all pass | 7 of 7 | `signoff --only bench`, commit `7f5aa93` |
+| line and branch coverage | 90% each | 99.6% and 99.1% | `signoff --only coverage`, commit `7f5aa93` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 17 of 20 | `signoff --only mutants`, commit `7f5aa93` (open) |
+| cells | about 50,000 | 98,556 (91,527 logic, 18,778 flip-flops, 811 clock gates) | synthesis, commit `1558710` |
+| utilization of the L at start | 52% | 51.9% at the floorplan, 55.0% placed | place-2 |
+| local density of lanes and register file | at most 65% | at most 65%, none over | place-2 |
+| setup at SS, placed, ideal clocks | within 50 ps of the period | 0 ps (placement RC), -38.8 ps (global-route RC) | place-2 |
+| global-route overflow | 0 | 0 | place-2 trial |
+| core clock, setup and hold at SS and FF after routing | met | not run yet | open |
+| SLVT share | at most 35% of cells | 47 cells after placement (0.05%) | place-2 |
+| static IR drop | at most 3% per rail | not run yet | open |
+| DRC and LVS | clean | not run yet | open |
+
+The cell count is about twice the planned estimate.
+Most of it is flip-flops that the plan itself asks for (the 160-entry feature register file, two 128-bit word registers per lane, 64 tracker entries, 64 log-add accumulators, the landing FIFOs and the outstanding-burst queue) and their muxing.
+Six lanes, the smallest accepted count, would still leave the design near 90,000 cells and would need a different coarse-pass sequence, because a codebook word holds eight codewords, so `LANES` stays at 8.
+
+## What is closed and what is open
+
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, the two Murphi models, the constraints of both modes, and the flow through placement with scan.
+
+Open, each listed in `signoff/pending` where sign-off judges it:
+- mutants (22 of 30 caught in the general draw);
+- clock tree, routing, fill, GDS and hand-off views (scripts written, not yet run through);
+- the whole sign-off run: timing in both modes at SS and FF, layout, IR drop, DRC and LVS;
+- RTL freeze and the outline that goes with it.
+
+## Using the repository
+
+Tools that must be installed: `signoff` (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout with its Python module, GNU make, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+
+The test command, which CI runs:
+
+    make ci
+
+| command | what it does |
+|---|---|
+| `make bench` | sign-off's lock, design and bench checks on the RTL |
+| `make check` | the same with mutants |
+| `make place` | synthesis, floorplan, scan, power grid and placement into `build/gmm/` |
+| `make early` | sign-off's early checks on the placed database |
+| `make check_floorplan` | the project's floorplan and scan check on the placed database |
+| `make model` | both Murphi models and their planted counterexamples |
+
+Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and Murphi models |
+| `tb/` | the top-level bench |
+| `constraints/` | SDC of the func and shift modes |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
+| `scripts/` | generators and the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `doc/` | specification, interface, integration notes, design review, models |
+| `runs/` | run table, run records and the layout picture |
