@@ -494,6 +494,8 @@ It must return every read that it accepted within 2,048 cycles of the release of
 Beats that come later carry an older reset generation in ``m_axi_rid`` (when only ``rst_n`` was asserted) and are also taken and dropped.
 
 Every synchroniser output passes two more flip-flops before it resets any logic or enables any clock gate, so a reset reaches all registers of a domain in the same cycle, at assertion as at release.
+A release therefore takes effect at the fifth rising edge of the domain's clock after the reset pin rises (with the pin meeting setup to the first edge).
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 up to that edge and 1 after it, so the first access after ``lite_rst_n`` is taken at the sixth rising edge of ``lite_clk``.
 
 Where requests meet
 -------------------
