@@ -21,6 +21,7 @@ package gmm_tables;
   localparam logic [15:0] ID_LAST_ONLY = 16'h8007;
   localparam logic [7:0] ID_HEADER_ERROR = 8'hee;   // upper byte of senones whose header reads fail
   localparam logic [7:0] ID_RECORD_ERROR = 8'hed;   // upper byte of senones with failing records
+  localparam logic [7:0] ID_NO_GAUSSIAN = 8'hec;    // upper byte of senones that select no Gaussian
   localparam logic [31:0] ERROR_RECORDS = 32'h4000_0000;
 
   // HASHING
@@ -65,10 +66,12 @@ package gmm_tables;
   endfunction
 
   // SENONE HEADERS
+  // Odd records of the error range fail, and odd record-error senones start on an odd record,
+  // so that the first Gaussian of a senone can fail as well as a middle or the last one.
   function automatic logic [31:0] senone_first(input logic [15:0] id);
     /*verilator no_inline_task*/
     if (id == ID_FIRST_WRAP) return 32'hffff_fffc;
-    if (id[15:8] == ID_RECORD_ERROR) return ERROR_RECORDS + 32'(id[7:0]) * 32;
+    if (id[15:8] == ID_RECORD_ERROR) return ERROR_RECORDS + 32'(id[7:0]) * 32 + 32'(id[0]);
     if (!id[15]) return 32'(hash2(64'h4845_4144, 64'(id))) & 32'h7fff_fff0;
     return 32'(hash2(64'h4845_4144, 64'(id)));
   endfunction
@@ -91,6 +94,7 @@ package gmm_tables;
       default: ;
     endcase
     if (id[15:8] == ID_RECORD_ERROR || id[15:8] == ID_HEADER_ERROR) return 5'd16;
+    if (id[15:8] == ID_NO_GAUSSIAN) return id[0] ? 5'd0 : 5'd16;
     return h[4:0];
   endfunction
 
@@ -128,7 +132,16 @@ package gmm_tables;
       ID_LAST_ONLY: return 16'h8000;
       default: ;
     endcase
+    if (id[15:8] == ID_RECORD_ERROR && id[5]) begin
+      case (id[2:1])
+        2'd0: return 16'h0003;
+        2'd1: return 16'h0007;
+        2'd2: return 16'h0015;
+        default: return 16'h8421;
+      endcase
+    end
     if (id[15:8] == ID_RECORD_ERROR || id[15:8] == ID_HEADER_ERROR) return h[15:0] | 16'h0101;
+    if (id[15:8] == ID_NO_GAUSSIAN) return id[0] ? 16'hffff : 16'h0000;
     case (h[18:16])
       3'd0: return 16'h0000;
       3'd1: return 16'hffff;
@@ -271,6 +284,7 @@ package gmm_tables;
     /*verilator no_inline_task*/
     logic [39:0] offset;
     logic [32:0] record;
+    logic [1:0] failing_beat;
 
     if (in_codebook(addr)) return 2'b00;
     if (in_headers(addr)) begin
@@ -283,7 +297,9 @@ package gmm_tables;
     end
     offset = addr - GAU_BASE;
     record = offset[39:7];
-    if (record >= 33'(ERROR_RECORDS) && record < 33'(ERROR_RECORDS) + 33'h2000 && record[0] && offset[6:5] == 2'd2)
+    failing_beat = (record[2:1] == 2'd3) ? 2'd0 : record[2:1];
+    if (record >= 33'(ERROR_RECORDS) && record < 33'(ERROR_RECORDS) + 33'h2000 && record[0] &&
+        offset[6:5] == failing_beat)
       return 2'b10;
     return 2'b00;
   endfunction
@@ -332,8 +348,21 @@ package gmm_tables;
       return {(random_below(state, 2) == 1) ? ID_HEADER_ERROR : ID_RECORD_ERROR, 8'(random_below(state, 32))};
     if (pick < error_percent + 10) return 16'h8000 + 16'(random_below(state, 8));
     id = 16'h8000 | 16'(random_next(state));
-    if (id[15:8] == ID_HEADER_ERROR || id[15:8] == ID_RECORD_ERROR) id[12] = 1'b0;
+    if (id[15:8] == ID_HEADER_ERROR || id[15:8] == ID_RECORD_ERROR || id[15:8] == ID_NO_GAUSSIAN) id[12] = 1'b1;
     return id;
+  endfunction
+
+  // A senone of one to three Gaussians, whose few lane results complete often.
+  function automatic logic [15:0] few_gaussian_id(inout logic [63:0] state);
+    /*verilator no_inline_task*/
+    logic [15:0] id;
+
+    forever begin
+      id = 16'h8000 | 16'(random_next(state));
+      if (id[15:8] != ID_HEADER_ERROR && id[15:8] != ID_RECORD_ERROR && id[15:8] != ID_NO_GAUSSIAN &&
+          id[14:8] != '0 && senone_count(id) >= 5'd1 && senone_count(id) <= 5'd3)
+        return id;
+    end
   endfunction
 
   // EXPECTED RESULTS

@@ -147,6 +147,7 @@ module gmm_tb;
   longint core_assert_cycle;
   longint core_release_cycle;
   longint lite_assert_cycle;
+  longint lite_release_cycle;       // lite_clk edges before the release, or -1 once checked
   int cb_beats;                     // codebook beats of the current generation since the core reset
   int cb_bursts;
 
@@ -409,6 +410,8 @@ module gmm_tb;
   int last_latency;
   logic last_hit;
   longint last_accept [STREAMS];
+  longint last_accept_any;
+  int accept_run;                   // IDs accepted in consecutive cycles up to the last one
   longint stream_scores [STREAMS];
 
   function automatic logic answered();
@@ -473,6 +476,8 @@ module gmm_tb;
     frame_ids[s]++;
     ids_accepted++;
     last_accept[s] = cycle;
+    accept_run = (cycle == last_accept_any + 1) ? accept_run + 1 : 1;
+    last_accept_any = cycle;
     if (first_accept_cycle < 0) first_accept_cycle = cycle;
     if (last) list_done[s] = 1'b1;
   endtask
@@ -715,10 +720,32 @@ module gmm_tb;
   endtask
 
   // LITE RESET WINDOW
+  // The bench releases lite_rst_n a little after a lite_clk edge. The readies must then be low
+  // at the five edges that follow and high at the sixth.
+  always @(posedge lite_rst_n) lite_release_cycle = lite_cycle;
+
   always @(posedge lite_clk) begin
+    longint edge_number;
+
     if (checks_on && !finished && !lite_rst_n && lite_cycle >= lite_assert_cycle + 3) begin
       if (s_axil_awready || s_axil_wready || s_axil_arready)
         fail("an AXI4-Lite ready is set while the register block is in reset");
+      if (s_axil_bvalid || s_axil_rvalid) fail("an AXI4-Lite response is valid while the register block is in reset");
+    end
+    if (checks_on && !finished && lite_rst_n && lite_release_cycle >= 0) begin
+      edge_number = lite_cycle - lite_release_cycle + 1;
+      if (edge_number <= 5) begin
+        if (s_axil_awready || s_axil_wready || s_axil_arready)
+          fail($sformatf("an AXI4-Lite ready is set at lite_clk edge %0d after the lite reset release", edge_number));
+        if (s_axil_bvalid || s_axil_rvalid)
+          fail($sformatf("an AXI4-Lite response is valid at lite_clk edge %0d after the lite reset release",
+                         edge_number));
+      end else begin
+        if (!(s_axil_awready && s_axil_wready && s_axil_arready))
+          fail($sformatf("AXI4-Lite readies %b%b%b at lite_clk edge 6 after the lite reset release, expected 111",
+                         s_axil_awready, s_axil_wready, s_axil_arready));
+        lite_release_cycle = -1;
+      end
     end
   end
 
@@ -987,6 +1014,21 @@ module gmm_tb;
     end
   endtask
 
+  task automatic push_busy_list(input int s, input int length);
+    logic [15:0] id;
+    int pick;
+
+    for (int k = 0; k < length; k++) begin
+      pick = random_below(test_rng, 100);
+      if (pick < 25) id = {ID_NO_GAUSSIAN, 8'(random_next(test_rng))};
+      else if (pick < 50) id = {ID_HEADER_ERROR, 8'(random_next(test_rng))};
+      else if (pick < 60) id = {ID_RECORD_ERROR, 8'(random_below(test_rng, 64))};
+      else if (pick < 88) id = few_gaussian_id(test_rng);
+      else id = 16'(random_below(test_rng, 32768));
+      push_id(s, id, k == length - 1);
+    end
+  endtask
+
   task automatic wait_accepted(input int s, input longint after);
     longint start;
 
@@ -1083,6 +1125,8 @@ module gmm_tb;
     int hit_after;
     int overlap;
     longint scores_before;
+    logic [31:0] misses_before;
+    logic [31:0] misses;
 
     start_core(4'd6);
 
@@ -1109,6 +1153,8 @@ module gmm_tb;
     $display("timing: cache hits answered within %0d cycles", latency_worst);
 
     // REPEATS AROUND A COMPLETION
+    // Each senone is repeated three times over about eight cycles, so that several merged
+    // requests wait in its entry at the completion, and only the first request misses.
     push_id(0, fresh, 1'b0);
     fresh += 16'h0035;
     wait_answered(5000, "miss latency");
@@ -1116,7 +1162,8 @@ module gmm_tb;
     $display("timing: miss latency %0d cycles", miss_latency);
     merged = 0;
     hit_after = 0;
-    for (int offset = -16; offset <= 10; offset++) begin
+    read_register(REG_CACHE_MISSES, misses_before);
+    for (int offset = -20; offset <= 6; offset++) begin
       id = fresh;
       fresh += 16'h0035;
       accepted = cycle;
@@ -1126,13 +1173,18 @@ module gmm_tb;
       while (cycle < accepted + longint'(miss_latency + offset - 1)) step();
       hits_before = hits_seen;
       push_id(0, id, 1'b0);
-      wait_answered(5000, "repeat around a completion");
+      push_id(0, id, 1'b0, 2);
+      push_id(0, id, 1'b0, 3);
+      wait_answered(5000, "repeats around a completion");
+      merged += 3 - int'(hits_seen - hits_before);
       if (hits_seen > hits_before) hit_after++;
-      else merged++;
       wait_cycles(8);
     end
-    $display("timing: repeated IDs around the completion, %0d merged and %0d hit", merged, hit_after);
-    if (merged == 0) fail("no repeated ID met its senone in flight");
+    read_register(REG_CACHE_MISSES, misses);
+    $display("timing: repeats around the completion, %0d merged, %0d senones with a hit", merged, hit_after);
+    if (merged < 6 || hit_after == 0) fail("the repeats did not straddle the completions");
+    if (misses - misses_before != 32'd27)
+      fail($sformatf("CACHE_MISSES rose by %0d over 27 repeated senones, expected 27", misses - misses_before));
 
     // NEXT FRAME WAITING AT THE LAST ID
     push_frame(0, random_vector(test_rng, 0));
@@ -1190,36 +1242,118 @@ module gmm_tb;
       end
       if (overlap == 0) fail($sformatf("no senone of stream %0d completed during the run of hits", filler));
     end
+
+    // REPLAYED LAST SCORES
+    // The last ID of the list repeats a senone in flight, so score_tlast rides on a replay.
+    // In the first pass twelve repeats wait in the entry while score_tready is held low over the
+    // completion, so that the replays outlast the score FIFO. In the second, four repeats
+    // straddle the completion.
+    for (int spread = 0; spread < 2; spread++) begin
+      read_register(REG_CACHE_MISSES, misses_before);
+      push_frame(0, random_vector(test_rng, 2));
+      while (!frame_open[0]) step();
+      wait_cycles(240);
+      id = fresh;
+      fresh += 16'h0035;
+      accepted = cycle;
+      push_id(0, id, 1'b0);
+      wait_accepted(0, accepted);
+      accepted = last_accept[0];
+      if (spread == 0) begin
+        for (int k = 0; k < 12; k++) push_id(0, id, k == 11);
+        while (cycle < accepted + longint'(miss_latency - 40)) step();
+        score_stall_percent = 100;
+        wait_cycles(80);
+        score_stall_percent = 0;
+      end else begin
+        while (cycle < accepted + longint'(miss_latency - 5)) step();
+        push_id(0, id, 1'b0);
+        push_id(0, id, 1'b0, 2);
+        push_id(0, id, 1'b0, 2);
+        push_id(0, id, 1'b1, 3);
+      end
+      wait_quiet(5000, "replayed last scores");
+      read_register(REG_CACHE_MISSES, misses);
+      if (misses - misses_before != 32'd1)
+        fail($sformatf("CACHE_MISSES rose by %0d for one repeated senone", misses - misses_before));
+    end
+
+    // BACK-TO-BACK REPEATS
+    push_frame(2, random_vector(test_rng, 2));
+    push_frame(3, random_vector(test_rng, 2));
+    while (!(frame_open[2] && frame_open[3])) step();
+    wait_cycles(240);
+    back_to_back('{'{2'd2, 16'h6001, 1'b0}, '{2'd2, 16'h6001, 1'b0}}, 1, 1);
+    back_to_back('{'{2'd2, 16'h6102, 1'b0}, '{2'd2, 16'h6102, 1'b0}, '{2'd2, 16'h6102, 1'b0}}, 1, 2);
+    back_to_back('{'{2'd2, 16'h6203, 1'b0}, '{2'd3, 16'h6203, 1'b0}}, 2, 0);
+    back_to_back('{'{2'd3, 16'h6304, 1'b0}, '{2'd3, 16'h6704, 1'b0}}, 2, 0);
+    back_to_back('{'{2'd3, 16'h6405, 1'b0}, '{2'd3, 16'h6404, 1'b0}}, 2, 0);
+    back_to_back('{'{2'd2, 16'h6506, 1'b0}, '{2'd2, 16'h6517, 1'b0}, '{2'd2, 16'h6506, 1'b0}}, 2, 1);
+    back_to_back('{'{2'd3, 16'h6608, 1'b0}, '{2'd3, 16'h6608, 1'b0}, '{2'd2, 16'h6608, 1'b0}, '{2'd2, 16'h6608, 1'b0}},
+                 2, 2);
+    back_to_back('{'{2'd2, 16'h6809, 1'b0}, '{2'd2, 16'h6809, 1'b0}, '{2'd3, 16'h680a, 1'b1}, '{2'd2, 16'h6809, 1'b1}},
+                 2, 2);
+    wait_quiet(5000, "back-to-back repeats");
     check_counters(1'b0);
     check_idle();
   endtask
 
-  task automatic run_stress();
+  // Offers the beats in consecutive cycles to a quiet core, and checks the counters for them.
+  task automatic back_to_back(input senone_beat_t beats [$], input int misses_expected, input int merges_expected);
+    logic [31:0] misses_before;
+    logic [31:0] merges_before;
+    logic [31:0] misses;
+    logic [31:0] merges;
+    longint hits_before;
+
+    read_register(REG_CACHE_MISSES, misses_before);
+    read_register(REG_MERGES, merges_before);
+    hits_before = hits_seen;
+    foreach (beats[k]) sen_inject.push_back(beats[k]);
+    wait_answered(5000, "back-to-back repeats");
+    if (accept_run < beats.size())
+      fail($sformatf("%0d IDs offered back to back were not taken in consecutive cycles", beats.size()));
+    read_register(REG_CACHE_MISSES, misses);
+    read_register(REG_MERGES, merges);
+    if (hits_seen != hits_before) fail("a cache hit among IDs new to the frame");
+    if (misses - misses_before != 32'(misses_expected) || merges - merges_before != 32'(merges_expected))
+      fail($sformatf("CACHE_MISSES rose by %0d and MERGES by %0d for IDs %h back to back, expected %0d and %0d",
+                     misses - misses_before, merges - merges_before, beats[0].id, misses_expected, merges_expected));
+  endtask
+
+  // The mix run keeps the ports busy with senones that complete without a Gaussian (no selection
+  // or a header error) among ones of few Gaussians, so that their completions meet the lanes'.
+  task automatic run_stress(input logic mix);
     int frames;
     int length;
     logic [3:0] shift;
 
-    frames = 6;
+    frames = mix ? 10 : 6;
     void'($value$plusargs("frames=%d", frames));
     shift = (seed % 3 == 0) ? 4'd15 : (seed % 3 == 1) ? 4'd8 : 4'd2;
-    feat_gap_percent = 30;
-    sen_gap_percent = 20;
-    sen_pause = '{0, 3, 12, 60};
-    score_stall_percent = 30;
-    ar_gap_percent = 20;
-    r_gap_percent = 20;
+    if (mix) begin
+      score_stall_percent = 5;
+    end else begin
+      feat_gap_percent = 30;
+      sen_gap_percent = 20;
+      sen_pause = '{0, 3, 12, 60};
+      score_stall_percent = 30;
+      ar_gap_percent = 20;
+      r_gap_percent = 20;
+    end
     start_core(shift);
     for (int f = 0; f < frames; f++)
       for (int s = 0; s < STREAMS; s++) begin
         length = (random_below(test_rng, 4) == 0) ? 1 + random_below(test_rng, 3) : 8 + random_below(test_rng, 40);
         push_frame(s, random_vector(test_rng, random_below(test_rng, 3)));
-        push_mixed_list(s, length, 4, random_below(test_rng, 2) ? 0 : random_below(test_rng, 600));
+        if (mix) push_busy_list(s, length);
+        else push_mixed_list(s, length, 4, random_below(test_rng, 2) ? 0 : random_below(test_rng, 600));
       end
     wait_quiet(400000, "stress");
     score_stall_percent = 0;
     check_counters(1'b0);
     check_idle();
-    $display("stress: %0d scores, %0d hits, %0d errors", total_scores, total_hits, total_errors);
+    $display("%s: %0d scores, %0d hits, %0d errors", test_name, total_scores, total_hits, total_errors);
   endtask
 
   task automatic run_resets();
@@ -1357,9 +1491,21 @@ module gmm_tb;
     check_idle();
   endtask
 
+  // Record-error senone k of a stream, of one of the first kinds_used kinds.
+  function automatic logic [15:0] early_error_id(input int s, input int k, input int kinds_used = 5);
+    logic [2:0] kinds [5] = '{3'd1, 3'd2, 3'd7, 3'd4, 3'd6};
+
+    return {ID_RECORD_ERROR, 2'(k / 4), 1'b1, 2'(k), kinds[(s + k) % kinds_used]};
+  endfunction
+
   task automatic run_corners();
     logic [31:0] data;
     logic [1:0] response;
+    logic address_done;
+    logic data_done;
+    logic taken;
+    longint errors_before;
+    logic [15:0] id;
 
     wait_cycles(SWEEP_CYCLES + 40);
 
@@ -1422,6 +1568,114 @@ module gmm_tb;
     if (s_axil_rdata != 32'hf) fail($sformatf("read beside a write returned %h, expected the old value f", s_axil_rdata));
     expect_read(REG_SHIFT, 32'd3);
 
+    // WRITE HELD BY ITS B RESPONSE
+    s_axil_bready = 1'b0;
+    lite_write(REG_HDR_LO, 32'h0000_1180, 4'hf, OKAY);
+    lite_settle();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = REG_GAU_LO;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h0000_2280;
+    s_axil_wstrb = 4'hf;
+    repeat (6) begin
+      @(posedge lite_clk);
+      if (!s_axil_bvalid || s_axil_bresp != OKAY) fail("B response dropped or changed before s_axil_bready");
+      if (s_axil_awready || s_axil_wready) fail("a write address or data taken while the B response waits");
+    end
+    lite_settle();
+    s_axil_bready = 1'b1;
+    @(posedge lite_clk);
+    if (!s_axil_bvalid) fail("B response dropped before s_axil_bready");
+    address_done = 1'b0;
+    data_done = 1'b0;
+    for (int k = 0; k < 20 && !(address_done && data_done); k++) begin
+      lite_settle();
+      @(posedge lite_clk);
+      if (s_axil_bvalid) fail("B response before the held write was taken");
+      if (s_axil_awvalid && s_axil_awready) address_done = 1'b1;
+      if (s_axil_wvalid && s_axil_wready) data_done = 1'b1;
+      lite_settle();
+      if (address_done) s_axil_awvalid = 1'b0;
+      if (data_done) s_axil_wvalid = 1'b0;
+    end
+    if (!(address_done && data_done)) fail("write offered during a waiting B response was never taken");
+    @(posedge lite_clk);
+    if (!s_axil_bvalid || s_axil_bresp != OKAY) fail("no B response in the cycle after the held write was taken");
+    expect_read(REG_HDR_LO, 32'h0000_1180);
+    expect_read(REG_GAU_LO, 32'h0000_2280);
+
+    // READ HELD BY ITS R RESPONSE
+    s_axil_rready = 1'b0;
+    lite_read(REG_HDR_LO, data, response);
+    if (data != 32'h0000_1180 || response != OKAY) fail($sformatf("read of HDR_BASE_LO returned %h", data));
+    lite_settle();
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = REG_GAU_LO;
+    repeat (6) begin
+      @(posedge lite_clk);
+      if (!s_axil_rvalid || s_axil_rdata != data || s_axil_rresp != response)
+        fail("R response dropped or changed before s_axil_rready");
+      if (s_axil_arready) fail("a read address taken while the R response waits");
+    end
+    lite_settle();
+    s_axil_rready = 1'b1;
+    @(posedge lite_clk);
+    if (!s_axil_rvalid) fail("R response dropped before s_axil_rready");
+    address_done = 1'b0;
+    for (int k = 0; k < 20 && !address_done; k++) begin
+      lite_settle();
+      @(posedge lite_clk);
+      if (s_axil_rvalid) fail("R response before the held read was taken");
+      address_done = s_axil_arvalid && s_axil_arready;
+    end
+    if (!address_done) fail("read offered during a waiting R response was never taken");
+    lite_settle();
+    s_axil_arvalid = 1'b0;
+    @(posedge lite_clk);
+    if (!s_axil_rvalid || s_axil_rdata != 32'h0000_2280) fail("held read of GAU_BASE_LO not answered with its value");
+
+    // HALF WRITES DROPPED BY THE LITE RESET
+    // Data without its address, and then an address without its data, are taken just before a
+    // lite reset. Neither may join the fresh write after it.
+    for (int half = 0; half < 2; half++) begin
+      @(posedge lite_clk);
+      lite_settle();
+      if (half == 0) begin
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = 32'hdead_bf80;
+        s_axil_wstrb = 4'hf;
+      end else begin
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = REG_SHIFT;
+      end
+      taken = 1'b0;
+      for (int k = 0; k < 20 && !taken; k++) begin
+        @(posedge lite_clk);
+        taken = (s_axil_wvalid && s_axil_wready) || (s_axil_awvalid && s_axil_awready);
+        lite_settle();
+      end
+      if (!taken) fail("lone write address or data not taken");
+      s_axil_wvalid = 1'b0;
+      s_axil_awvalid = 1'b0;
+      @(posedge lite_clk);
+      if (s_axil_bvalid) fail("B response to half a write");
+      lite_settle();
+      lite_assert_cycle = lite_cycle;
+      lite_rst_n = 1'b0;
+      wait_cycles(16);
+      @(posedge lite_clk);
+      lite_settle();
+      lite_rst_n = 1'b1;
+      if (half == 0) begin
+        lite_write(REG_HDR_LO, 32'h0000_3380, 4'hf, OKAY);
+        expect_read(REG_HDR_LO, 32'h0000_3380);
+      end else begin
+        lite_write(REG_CB_LO, 32'h0000_5000, 4'hf, OKAY, 2);
+        expect_read(REG_CB_LO, 32'h0000_5000);
+        expect_read(REG_SHIFT, 32'd0);
+      end
+    end
+
     // CTRL WITHOUT START
     write_register(REG_CTRL, 32'd0);
     wait_cycles(400);
@@ -1455,6 +1709,37 @@ module gmm_tb;
     if (total_errors == 0) fail("no read error reached a score");
     expect_read(REG_EVENTS, 32'h4);
     expect_read(REG_EVENTS, 32'h0);
+
+    // READ ERRORS BEFORE THE LAST GAUSSIAN
+    // Record-error senones by their low ID bits: 1 fails on the first of two Gaussians, 2 on the
+    // middle of three, 7 on the first and third of four, 6 on the second and fourth of four, and
+    // 4 never fails. Three are sent alone, each with its own EVENTS read.
+    push_frame(0, random_vector(test_rng, 2));
+    for (int k = 0; k < 3; k++) begin
+      errors_before = total_errors;
+      id = early_error_id(0, k == 2 ? 3 : k);
+      push_id(0, id, k == 2);
+      wait_answered(5000, "early read errors");
+      if ((total_errors > errors_before) != (k != 2))
+        fail($sformatf("record-error senone %h scored with an unexpected error bit", id));
+      expect_read(REG_EVENTS, total_errors > errors_before ? 32'h4 : 32'h0);
+    end
+    wait_quiet(5000, "early read errors");
+
+    // Sixty-four of kinds 1, 2 and 7 are all taken well before the first completes, so each
+    // tracker entry holds one whose last Gaussian is good. In the second pass each is repeated
+    // at once, so that every entry also takes a merge.
+    for (int pass = 0; pass < 2; pass++) begin
+      errors_before = total_errors;
+      for (int s = 0; s < STREAMS; s++) begin
+        push_frame(s, random_vector(test_rng, 2));
+        for (int k = 0; k < 16 * (pass + 1); k++)
+          push_id(s, early_error_id(s, k % 16, 3), k == 16 * (pass + 1) - 1);
+      end
+      wait_quiet(20000, "early read errors in every entry");
+      if (total_errors - errors_before != 64 * (pass + 1)) fail("early read errors did not all reach their scores");
+      expect_read(REG_EVENTS, 32'h4);
+    end
 
     // PROTOCOL EVENTS
     push_frame(0, random_vector(test_rng, 0));
@@ -1555,6 +1840,7 @@ module gmm_tb;
     core_assert_cycle = 0;
     core_release_cycle = 0;
     lite_assert_cycle = 0;
+    lite_release_cycle = -1;
     for (int s = 0; s < STREAMS; s++) begin
       feature_queue[s].delete();
       sen_queue[s].delete();
@@ -1573,6 +1859,8 @@ module gmm_tb;
     total_errors = 0;
     total_gaussians = 0;
     first_accept_cycle = -1;
+    last_accept_any = -1;
+    accept_run = 0;
     last_score_cycle = 0;
     last_progress = 0;
     miss_cycles.delete();
@@ -1600,7 +1888,8 @@ module gmm_tb;
     case (test_name)
       "workload": run_workload();
       "timing": run_timing();
-      "stress": run_stress();
+      "stress": run_stress(1'b0);
+      "mix": run_stress(1'b1);
       "resets": run_resets();
       "corners": run_corners();
       default: fail($sformatf("unknown test %s", test_name));
