@@ -28,3 +28,15 @@ ci:
 
 clean:
 	rm -rf build/gmm build/signoff build/murphi
+
+# PROJECT CHECKS
+.PHONY: fourstate scan_shift
+
+fourstate:
+	OUT=build/fourstate tests/fourstate/run.sh
+
+$(BUILD_DIR)/3_3_place.v: $(BUILD_DIR)/3_3_place.odb flow/write_netlist.tcl
+	INPUT_DB=$< OUTPUT_NETLIST=$@ openroad -no_init -no_splash -exit flow/write_netlist.tcl > $(LOG_DIR)/3_3_netlist.log 2>&1
+
+scan_shift: $(BUILD_DIR)/3_3_place.v
+	tclsh scripts/scan_shift.tcl $< $(BUILD_DIR)/scan_shift

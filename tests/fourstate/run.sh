@@ -19,7 +19,7 @@ done
 # PLAIN VERILOG
 # Icarus cannot elaborate every SystemVerilog expression of the RTL, so Yosys writes the design
 # out first, with the cells and memories left as instances.
-TMPDIR=/tmp yosys -q -m slang -l "$out/yosys.log" -p "
+TMPDIR=/tmp yosys -q -l "$out/yosys.log" -p "
   read_verilog -lib tests/fourstate/ICGx1_ASAP7_75t_L.v tests/fourstate/DFFASRHQNx1_ASAP7_75t_L.v
   read_verilog -lib $out/fakeram_256x128.v $out/fakeram7_2048x39.v
   read_slang $files --top gmm_top

@@ -19,9 +19,9 @@ Figures come from the commit named in each row, on the full design at `LANES = 8
 |---|---|---|---|
 | sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | bench, commit `7f5aa93` |
 | cache-hit latency, ID taken to score valid | at most 7 cycles | at most 7, asserted in every bench run | bench, commit `7f5aa93` |
-| bench runs on the RTL | all pass | 7 of 7 | `signoff --only bench`, commit `7f5aa93` |
-| line and branch coverage | 90% each | 99.6% and 99.1% | `signoff --only coverage`, commit `7f5aa93` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 22 of 30, and 17 of 20 | `signoff --only mutants`, commit `7f5aa93` (open) |
+| bench runs on the RTL | all pass | 7 of 7 | `signoff --only bench`, commit `88c42e3` |
+| line and branch coverage | 90% each | 99.6% and 99.1% | `signoff --only coverage`, commit `88c42e3` |
+| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 | `signoff --only mutants`, commit `88c42e3` |
 | cells | about 50,000 | 98,556 (91,527 logic, 18,778 flip-flops, 811 clock gates) | synthesis, commit `1558710` |
 | utilization of the L at start | 52% | 51.9% at the floorplan, 55.0% placed | place-2 |
 | local density of lanes and register file | at most 65% | at most 65%, none over | place-2 |
@@ -38,10 +38,9 @@ Six lanes, the smallest accepted count, would still leave the design near 90,000
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, the two Murphi models, the constraints of both modes, and the flow through placement with scan.
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, and the flow through placement with scan.
 
-Open, each listed in `signoff/pending` where sign-off judges it:
-- mutants (22 of 30 caught in the general draw);
+Open:
 - clock tree, routing, fill, GDS and hand-off views (scripts written, not yet run through);
 - the whole sign-off run: timing in both modes at SS and FF, layout, IR drop, DRC and LVS;
 - RTL freeze and the outline that goes with it.
@@ -62,6 +61,8 @@ The test command, which CI runs:
 | `make early` | sign-off's early checks on the placed database |
 | `make check_floorplan` | the project's floorplan and scan check on the placed database |
 | `make model` | both Murphi models and their planted counterexamples |
+| `make fourstate` | four-state Icarus run: no control output unknown after reset |
+| `make scan_shift` | shift simulation through every chain of the placed netlist |
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
 
@@ -75,6 +76,6 @@ Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only 
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the make fragments |
 | `scripts/` | generators and the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configuration, locked limits and, while items are open, the pending list |
 | `doc/` | specification, interface, integration notes, design review, models |
 | `runs/` | run table, run records and the layout picture |
