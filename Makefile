@@ -30,7 +30,10 @@ clean:
 	rm -rf build/gmm build/signoff build/murphi
 
 # PROJECT CHECKS
-.PHONY: fourstate scan_shift
+.PHONY: fourstate scan_shift check_place
+
+check_place: $(BUILD_DIR)/3_3_place.odb
+	CHECK_DB=$< openroad -no_init -no_splash -exit flow/check_place.tcl
 
 fourstate:
 	OUT=build/fourstate tests/fourstate/run.sh

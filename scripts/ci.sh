@@ -24,6 +24,7 @@ step() {
 
 step "sign-off lock, design, bench, mutants" make check
 step "flow through placement" make place
+step "supplies and macros of the placed database" make check_place
 step "early sign-off on the placed database" make early
 step "floorplan and scan targets" make check_floorplan
 
