@@ -33,10 +33,10 @@ At freeze both are set there, which fixes the outline.
      - 6,500
      - 15,201
      - 186 x 300
-   * - synthesized RTL, see ``build/gmm/reports/2_1_floorplan.rpt``
-     - 13,511
+   * - synthesized RTL (98,556 cells), as in ``build/gmm/reports/2_1_floorplan.rpt``
+     - 13,182
      - 15,201
-     - 213.732 x 345.060
+     - 212.436 x 342.900
 
 Macros
 ------

@@ -172,7 +172,7 @@ foreach pair $pairs {
 
 # West leg: the score caches stand upright and flush with the north edge of the
 # core, facing a channel for the lookup logic, with a column for the port logic
-# and register block west of them. Both reach below H/2.
+# and register block west of them.
 set port_column [dbu 12.0]
 set cache_channel [dbu 14.0]
 lassign [dict get $macro_sets score_cache] cache_west cache_east
@@ -197,8 +197,8 @@ foreach inst $macros {
 }
 
 # HOLD BUFFER ROOM
-# Every SRAM input needs about five hold buffers beside its pin, so the facing
-# channels are kept half empty in placement.
+# Every SRAM input needs about five hold buffers beside its pin, so global
+# placement keeps the facing channels half empty.
 foreach channel $channels {
   lassign $channel x0 y0 x1 y1
   create_blockage -region [list [um [expr {$x0 + $halo}]] [um $y0] [um [expr {$x1 - $halo}]] [um $y1]] -max_density 50

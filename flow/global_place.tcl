@@ -11,4 +11,8 @@ set_case_analysis 0 [get_ports {scan_en scan_mode}]
 # Macros are FIRM and pins FIRM from the floorplan, so only cells move.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# SUPPLIES
+# The buffers of timing-driven placement come without supply connections.
+global_connect
+
 write_db $::env(OUTPUT_DB)

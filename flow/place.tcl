@@ -45,4 +45,8 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 
+# SUPPLIES
+# Tie, port and repair buffers come without supply connections.
+global_connect
+
 write_db $::env(OUTPUT_DB)
