@@ -94,7 +94,7 @@ The status column says what has been run, and is updated as runs come in.
      - low
      - The caches stand flush with the north edge and reach below the half height, with the control logic below them.
      - trial floorplan
-     - passes: run place-2
+     - passes: run place-2, where the outline came out 342.9 um high, so the caches stand flush with the north edge and fit above half height
    * - C1
      - Completion reads a replay count of 1 while a new request for the same senone reads the cache before the fill.  The request misses, merges into the entry that is still live, and raises the count to 2 after completion read it.  The second score is never sent and the stream stays in DRAIN.
      - high

@@ -12,8 +12,13 @@ With ``scan_en`` free, it is an input with a 350 ps budget that fans out to 18,0
 That path is never used at speed, because ``scan_en`` is static in functional operation and is timed at 10 ns in shift mode.
 It also drew the placer's net weights towards the scan-enable tree.
 
-We stopped the run and set ``SCAN_PINS_FREE = 0`` for placement, so that the functional SDC holds both scan pins low by case analysis, as sign-off does in the func mode.
+We stopped the run.
+Global placement and setup repair now hold both scan pins low by case analysis, as sign-off does in the func mode, while electrical repair leaves them free so that the scan-enable tree is still buffered (held low, its slew reached 86 ns).
 The shift paths are timed in the shift mode, and their hold repair belongs to the clock-tree stage.
+
+Two more faults showed in the runs that followed.
+The detailed placer took the 50% blockages that keep the SRAM channels half empty for a full blockage and failed to legalize (DPL-0036 after 20 minutes), so ``place.tcl`` removes them before legalization.
+The project's placement check then found 2,364 supply pins of tie, port and repair buffers on no net, and both placement stages now end with ``global_connect``.
 
 .. list-table::
    :header-rows: 1
