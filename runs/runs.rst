@@ -38,3 +38,13 @@ A record of each run that decided something is beside this table.
      - not run
      - 14,820
      - ``place-1.rst``
+   * - cts-1
+     - backend scripts at ``HEAD``, on a copy of an earlier placement
+     - 4_1_cts, setup repair stopped by the end of the session
+     - -222 after the tree, -112 during repair
+     - -35,014 after the tree
+     - -135 (SS), -85 (FF) after the tree, before hold repair
+     - not run
+     - not run
+     - not recorded
+     - ``cts-1.rst``

@@ -1,0 +1,124 @@
+# CLOCK TREE
+# Both corners are loaded from here on. Margins and limits are in ps, the
+# SDC's unit.
+CLOCK_WIRE_LAYER := M5
+MIN_CLOCK_ROUTING_LAYER := M4
+CTS_BUFFERS := BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+CTS_ROOT_BUFFER := BUFx24_ASAP7_75t_L
+HOLD_MARGIN := 20
+SLVT_LIMIT := 0.35
+CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+CLOCK_ALIGN_TOLERANCE := 10
+PORT_SKEW_LIMIT := 30
+
+# GLOBAL ROUTE
+GRT_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# FINISH
+FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+CELL_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+CELL_GDS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeram.*
+
+# VIEWS
+VIEW_DIR := $(BUILD_DIR)/views
+VIEW_CORNERS := slow typical fast
+
+export CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER HOLD_MARGIN SLVT_LIMIT
+export CLOCK_DELAY_BUFFER CLOCK_ALIGN_TOLERANCE PORT_SKEW_LIMIT
+export GRT_ADJUSTMENTS FILL_CELLS VIEW_DIR
+
+BACKEND_INPUTS := flow/corners.tcl flow/report_stage.tcl $(FUNC_SDC)
+BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+  $(MIN_CLOCK_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(HOLD_MARGIN) $(SLVT_LIMIT) $(PORT_SKEW_LIMIT)
+
+.PHONY: cts groute droute final views signoff_run
+
+cts: $(BUILD_DIR)/4_1_cts.odb
+groute: $(BUILD_DIR)/5_1_grt.odb
+droute: $(BUILD_DIR)/5_2_route.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final.png
+views: $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
+  $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
+
+# 4 CLOCK TREE
+$(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_3_place.odb flow/cts.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/3_3_place.odb flow/cts.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CLOCK_DELAY_BUFFER) $(CLOCK_ALIGN_TOLERANCE))
+
+$(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.stamp
+	$(call run_openroad,4_1_cts,flow/cts.tcl,$(BUILD_DIR)/3_3_place.odb)
+
+# 5 ROUTING
+$(BUILD_DIR)/5_1_grt.stamp: $(BUILD_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/4_1_cts.odb flow/global_route.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(GRT_ADJUSTMENTS))
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/5_1_grt.stamp
+	$(call run_openroad,5_1_grt,flow/global_route.tcl,$(BUILD_DIR)/4_1_cts.odb)
+
+$(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
+	$(call run_openroad,5_2_route,flow/detail_route.tcl,$(BUILD_DIR)/5_1_grt.odb)
+
+# 6 FINISH
+# The database, DEF, netlist and SPEF come from one session.
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
+
+$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/6_final.stamp
+	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_2_route.odb)
+
+$(BUILD_DIR)/6_final_gds.stamp: $(BUILD_DIR)/6_final.def flow/stream_gds.py FORCE
+	$(call stamp,$(BUILD_DIR)/6_final.def flow/stream_gds.py,$(PLATFORM_DIR) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final_gds.stamp
+	@echo "6_final_gds"
+	@/usr/bin/time -f '6_final_gds %e s %M kB' -o $(LOG_DIR)/6_final_gds.time \
+	  $(PYTHON_EXE) flow/stream_gds.py --def $(BUILD_DIR)/6_final.def --top $(TOP) \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	  --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(LOG_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_gds.log; exit 1; }
+	@cat $(LOG_DIR)/6_final_gds.time
+
+$(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/route_image.py
+	@$(PYTHON_EXE) flow/route_image.py $< $@ > $(LOG_DIR)/6_final_image.log 2>&1 \
+	  || { tail -n 20 $(LOG_DIR)/6_final_image.log; exit 1; }
+
+# 7 HAND-OFF VIEWS
+# The abstract and each corner's timing model come from sessions of their own.
+$(BUILD_DIR)/7_views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC) FORCE
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC),$(VT_FLAVOURS) $(MACROS))
+
+$(VIEW_DIR)/$(TOP).lef: export VIEW = lef
+$(VIEW_DIR)/$(TOP).lef: $(BUILD_DIR)/7_views.stamp
+	@mkdir -p $(VIEW_DIR)
+	$(call run_openroad,7_views_lef,flow/views.tcl,$(BUILD_DIR)/6_final.odb)
+
+define view_rule
+$(VIEW_DIR)/$(TOP)_$(1).lib: export VIEW = $(1)
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(BUILD_DIR)/7_views.stamp
+	@mkdir -p $(VIEW_DIR)
+	$$(call run_openroad,7_views_$(1),flow/views.tcl,$(BUILD_DIR)/6_final.odb)
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(corner))))
+
+$(VIEW_DIR)/$(TOP).v: $(BUILD_DIR)/6_final.v
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/$(TOP).spef: $(BUILD_DIR)/6_final.spef
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+# SIGN-OFF
+# signoff/gmm.toml names the files under build/gmm, so a run from another
+# BUILD_DIR would judge files that this make did not build.
+signoff_run: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(NETLIST)
+	@test "$(BUILD_DIR)" = build/$(DESIGN_NAME) || { echo "signoff_run: BUILD_DIR must be build/$(DESIGN_NAME)"; exit 1; }
+	signoff run signoff/gmm.toml

@@ -1,0 +1,294 @@
+read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder would give the SRAMs a macro tree of their own and clock
+# them well ahead of the registers, so their clock pins are detached here and
+# hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set pin [$inst findITerm clk]
+    lappend srams [list $inst [$pin getNet]]
+    $pin disconnect
+  }
+}
+
+# TREE
+# With two corners loaded the builder picks dummy loads from the fast
+# libraries, which have no cell in the database (CTS-0118), so it adds none.
+repair_clock_inverters
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+report_cts -out_file $::env(REPORT_DIR)/4_1_cts_builder.rpt
+
+# LEGALIZATION
+# The tree builder moves clock gates towards their registers, sometimes over
+# an SRAM or into the full port column, so the legalizer may move a cell
+# further here than its default 27 um.
+detailed_placement -max_displacement {100 100}
+estimate_parasitics -placement
+
+# PORT BUDGETS ON THE TREE
+# The SDC counts port delays from the register nearest the mean clock arrival
+# once the tree is built.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Puts COUNT buffers of MASTER in a chain ahead of LOADS, input pins on one
+# net, at X Y. Returns the chain's first input pin.
+set delay_index 0
+proc buffer_ahead {loads master count x y} {
+  global block delay_index
+  for {set stage 0} {$stage < $count} {incr stage} {
+    set name clock_delay_$delay_index
+    incr delay_index
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[lindex $loads 0] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach load $loads {
+      $load disconnect
+      $load connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set loads [list [$buffer findITerm A]]
+  }
+  return [lindex $loads 0]
+}
+
+# Up to six rounds of delay buffers ahead of clock loads that arrive early.
+# MEASURE names a command that returns {key {offset loads x y}}: how far each
+# item's loads, input pins on one net, arrive after their target, and where
+# their buffers go. An item more than CLOCK_ALIGN_TOLERANCE early gets one
+# buffer in its first round, which gives its delay per buffer, and after that
+# as many whole buffers as its offset asks. Items on one net that get the
+# same number share a chain.
+proc delay_early {what measure} {
+  set master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  set tolerance [sta::time_ui_sta $::env(CLOCK_ALIGN_TOLERANCE)]
+  set steps {}
+  set added {}
+  set before {}
+  set total 0
+  for {set round 0} {1} {incr round} {
+    set items [{*}$measure]
+    dict for {key count} $added {
+      if {[dict exists $items $key]} {
+        set step [expr {([lindex [dict get $items $key] 0] - [dict get $before $key]) / $count}]
+        dict set steps $key [expr {max($tolerance, $step)}]
+      }
+    }
+    set chains {}
+    set added {}
+    set before {}
+    dict for {key item} $items {
+      lassign $item offset loads x y
+      if {$offset < -$tolerance && $round < 6} {
+        set count 1
+        if {[dict exists $steps $key]} {
+          set count [expr {max(1, int(-$offset / [dict get $steps $key]))}]
+        }
+        set chain [[[lindex $loads 0] getNet] getName]/$count
+        if {[dict exists $chains $chain]} {
+          dict with chains $chain {
+            lappend chain_loads {*}$loads
+          }
+        } else {
+          dict set chains $chain [dict create chain_loads $loads count $count x $x y $y]
+        }
+        dict set added $key $count
+        dict set before $key $offset
+      }
+    }
+    if {[dict size $chains] == 0} {
+      break
+    }
+    dict for {chain group} $chains {
+      dict with group {
+        buffer_ahead $chain_loads $master $count $x $y
+        incr total $count
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set offsets [lsort -real [lmap item [dict values $items] {lindex $item 0}]]
+  puts [format "cts: %s, %d delay buffers, offsets from %s to %s ps" $what $total \
+    [sta::format_time [lindex $offsets 0] 1] [sta::format_time [lindex $offsets end] 1]]
+}
+
+proc clock_means {} {
+  set means {}
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_register_arrival $clock]
+  }
+  return $means
+}
+
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# CLOCKS IN PHASE
+# lite_clk reaches the block in phase with clk, so each smaller clock gets
+# buffers at its root until its registers' mean arrival matches that of the
+# clock with the most registers.
+proc root_offsets {} {
+  global block
+  set means [clock_means]
+  set main ""
+  foreach clock [all_clocks] {
+    set count [llength [register_clock_pins $clock]]
+    if {$main eq "" || $count > [dict get $main count]} {
+      set main [dict create name [get_name $clock] count $count]
+    }
+  }
+  set groups {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {$name eq [dict get $main name]} {
+      continue
+    }
+    set port [$block findBTerm [get_name [get_property $clock sources]]]
+    lassign [$port getFirstPinLocation] - x y
+    dict set groups $name [list [expr {[dict get $means $name] - [dict get $means [dict get $main name]]}] \
+      [[$port getNet] getITerms] $x $y]
+  }
+  return $groups
+}
+delay_early "clock roots" root_offsets
+
+# The port net behind a clock net, through buffers only, or "" behind a gate.
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|CKBUF)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+# SRAMS ON THE REGISTER TREE
+# Each SRAM gets a driver of its own at its clock pin, which takes 25 fF, fed
+# from the nearest net of the tree's last ungated level that arrives at least
+# twice the alignment tolerance before its clock's mean register arrival.
+set means [clock_means]
+set margin [expr {2 * [sta::time_ui_sta $::env(CLOCK_ALIGN_TOLERANCE)]}]
+set leaves {}
+foreach net [$block getNets] {
+  set sinks 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      incr sinks
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$sinks > 0 && $driver ne "" && [set root [clock_root $net]] ne ""} {
+    set output [sta_pin $driver]
+    set clock [get_name [get_property $output clocks]]
+    if {[clock_arrival $output] <= [dict get $means $clock] - $margin} {
+      lassign [[$driver getInst] getLocation] x y
+      lappend leaves [list $net $root $x $y]
+    }
+  }
+}
+set sram_master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) 0]]
+set sram_drivers {}
+foreach sram $srams {
+  lassign $sram inst old_net
+  set old_root [clock_root $old_net]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] - pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf $leaves {
+    lassign $leaf net root x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$root eq $old_root && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no ungated leaf of [$old_net getName] for [$inst getName]"
+  }
+  $pin connect $best
+  dict set sram_drivers [$inst getName] [buffer_ahead [list $pin] $sram_master 1 $pin_x $pin_y]
+  puts [format "cts: %s on %s, %.1f um away" [$inst getName] [$best getName] [um $best_distance]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# SRAM CLOCK ARRIVAL
+# A clock gate and its bank's subtree lie between the tree's last ungated
+# level and the registers, so each SRAM is delayed ahead of its driver to its
+# clock's mean register arrival.
+proc sram_offsets {} {
+  global sram_drivers
+  set means [clock_means]
+  set groups {}
+  dict for {name driver} $sram_drivers {
+    set pin [sta::find_pin $name/clk]
+    set clock [get_name [get_property $pin clocks]]
+    lassign [$driver getAvgXY] - x y
+    dict set groups $name [list [expr {[clock_arrival $pin] - [dict get $means $clock]}] [list $driver] $x $y]
+  }
+  return $groups
+}
+delay_early "SRAM clock pins" sram_offsets
+dict for {name group} [sram_offsets] {
+  puts [format "cts: %s/clk clocked %s ps from its clock's mean" $name [sta::format_time [lindex $group 0] 1]]
+}
+
+# PORT REGISTERS
+# Registers on port paths must lie near their clock's mean arrival, which the
+# port budgets count from, so early ones are delayed.
+proc port_offsets {} {
+  set means [clock_means]
+  set items {}
+  foreach pin [port_register_pins] {
+    set offset [expr {[clock_arrival $pin] - [dict get $means [get_name [get_property $pin clocks]]]}]
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] - x y
+    dict set items [get_full_name $pin] [list $offset [list $iterm] $x $y]
+  }
+  return $items
+}
+delay_early "port registers" port_offsets
+report_stage 4_1_cts_tree
+
+# SETUP REPAIR
+# Setup is repaired in functional mode. With scan_en free, its 18,000 loads
+# would be timed at the functional clock, which shift mode never asks.
+set scan_pins [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $scan_pins
+repair_timing -setup -repair_tns 100 -verbose
+
+# HOLD REPAIR
+# With both pins free again, hold is repaired on the functional and the shift
+# paths, at the fast corner above all, with a margin for extraction.
+unset_case_analysis $scan_pins
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_stage 4_1_cts
+
+global_connect
+write_db $::env(OUTPUT_DB)

@@ -1,0 +1,55 @@
+read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+set report_dir $::env(REPORT_DIR)
+
+# ROUTING RESOURCES
+# M2 carries the cells' pin access and the rails' vias, so it keeps the most
+# room for the detailed router. M8 and M9 are supply only.
+foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops on any overflow that is left.
+set congestion_file $report_dir/5_1_grt_congestion.rpt
+pin_access -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)
+if {[catch {tee -file $report_dir/5_1_grt_route.rpt {global_route -congestion_report_file $congestion_file -verbose}} message]} {
+  error "global route: overflow is not zero, see $congestion_file and the layer table in $report_dir/5_1_grt_route.rpt ($message)"
+}
+
+# TIMING ON ROUTE ESTIMATES
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+report_stage 5_1_grt_before_repair
+
+# REPAIR
+# Setup in functional mode and hold with the scan pins free, as after the
+# tree. Changed and moved cells are routed again incrementally.
+global_route -start_incremental
+repair_design
+set scan_pins [get_ports {scan_en scan_mode}]
+set_case_analysis 0 $scan_pins
+repair_timing -setup -repair_tns 100 -verbose
+unset_case_analysis $scan_pins
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+if {[catch {tee -file $report_dir/5_1_grt_repair.rpt {global_route -end_incremental -congestion_report_file $congestion_file}} message]} {
+  error "global route: overflow after repair, see $congestion_file ($message)"
+}
+estimate_parasitics -global_routing
+report_stage 5_1_grt
+
+# ANTENNAS
+# The kit's technology LEF has no antenna rules and no diode cell, so any
+# violation found here stops the flow.
+set antenna_nets [check_antennas -report_file $report_dir/5_1_grt_antenna.rpt]
+if {$antenna_nets > 0} {
+  error "global route: $antenna_nets nets break antenna rules, see $report_dir/5_1_grt_antenna.rpt"
+}
+
+global_connect
+write_db $::env(OUTPUT_DB)
