@@ -9,7 +9,7 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 The picture is the placed design of run place-2 (commit `1558710`): the notch is the empty north-east quarter.
 
-**Status: not signed off.** The design has been placed at full size; clock tree, routing, GDS and the whole sign-off run are still open.
+**Status: not signed off.** The design has been placed at full size and a first clock tree built; routing, GDS and the whole sign-off run are still open.
 
 ## Targets and measured figures
 
@@ -27,7 +27,7 @@ Figures come from the commit named in each row, on the full design at `LANES = 8
 | local density of lanes and register file | at most 65% | at most 65%, none over | place-2 |
 | setup at SS, placed, ideal clocks | within 50 ps of the period | 0 ps (placement RC), -38.8 ps (global-route RC) | place-2 |
 | global-route overflow | 0 | 0 | place-2 trial |
-| core clock, setup and hold at SS and FF after routing | met | not run yet | open |
+| core clock, setup and hold at SS and FF after routing | met | not routed yet; first clock tree at -112 ps setup during repair, hold not repaired (run cts-1) | open |
 | SLVT share | at most 35% of cells | 47 cells after placement (0.05%) | place-2 |
 | static IR drop | at most 3% per rail | not run yet | open |
 | DRC and LVS | clean | not run yet | open |
@@ -41,9 +41,11 @@ Six lanes, the smallest accepted count, would still leave the design near 90,000
 Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, and the flow through placement with scan.
 
 Open:
-- clock tree, routing, fill, GDS and hand-off views (scripts written, not yet run through);
+- clock tree: the first tree (run cts-1) left clock-gate enables in the tracker 112 ps short during setup repair, clock-pin slew up to 161 ps and 103 port registers beyond 30 ps of the mean arrival;
+- routing, fill, GDS and hand-off views (scripts written in `flow/`, not yet run through);
 - the whole sign-off run: timing in both modes at SS and FF, layout, IR drop, DRC and LVS;
-- RTL freeze and the outline that goes with it.
+- RTL freeze and the outline that goes with it;
+- the cell count, 98,556 against the estimate of about 50,000, listed in `signoff/pending`.
 
 ## Using the repository
 
@@ -65,6 +67,7 @@ The test command, which CI runs:
 | `make scan_shift` | shift simulation through every chain of the placed netlist |
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
+`make ci` took 66 minutes on a clean clone, 38 of them in timing-driven global placement, against an aim of 20.
 
 ## Layout of the repository
 
