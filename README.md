@@ -34,7 +34,7 @@ Figures come from the commit named in each row, on the full design at `LANES = 8
 
 The cell count is about twice the planned estimate.
 Most of it is flip-flops that the plan itself asks for (the 160-entry feature register file, two 128-bit word registers per lane, 64 tracker entries, 64 log-add accumulators, the landing FIFOs and the outstanding-burst queue) and their muxing.
-Six lanes, the smallest accepted count, would still leave the design near 90,000 cells and would need a different coarse-pass sequence, because a codebook word holds eight codewords, so `LANES` stays at 8.
+Six lanes, the smallest accepted count, would remove about 5,800 cells at the 2,900 cells a lane measured in the engine's trial synthesis, leaving about 93,000 (an estimate, not synthesized), and would need a different coarse-pass sequence, because a codebook word holds eight codewords. `LANES` therefore stays at 8.
 
 ## What is closed and what is open
 
