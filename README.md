@@ -27,6 +27,7 @@ Figures come from the commit named in each row, on the full design at `LANES = 8
 | local density of lanes and register file | at most 65% | at most 65%, none over | place-2 |
 | setup at SS, placed, ideal clocks | within 50 ps of the period | 0 ps (placement RC), -38.8 ps (global-route RC) | place-2 |
 | global-route overflow | 0 | 0 | place-2 trial |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,564 or 1,565 flops; shift simulation passes on all 12 (257 bits checked on each) | `make scan_shift` on the placed netlist, commit `888db60` |
 | core clock, setup and hold at SS and FF after routing | met | not routed yet; first clock tree at -112 ps setup during repair, hold not repaired (run cts-1) | open |
 | SLVT share | at most 35% of cells | 47 cells after placement (0.05%) | place-2 |
 | static IR drop | at most 3% per rail | not run yet | open |
