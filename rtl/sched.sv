@@ -127,6 +127,26 @@ module sched
     return lowest64(bits);
   endfunction
 
+  // One-hot picks skip the index, so that a pick that only enables an
+  // entry's clock gate is a prefix OR deep instead of an encode and a decode.
+  function automatic logic [63:0] lowest_onehot64(input logic [63:0] bits);
+    logic [63:0] below;                 // some lower bit is set
+    below = {bits[62:0], 1'b0};
+    for (int span = 1; span < 64; span = span * 2) begin
+      below = below | (below << span);
+    end
+    return bits & ~below;
+  endfunction
+
+  function automatic logic [63:0] rotate_onehot64(input logic [63:0] bits, input logic [5:0] start);
+    logic [63:0] upper;
+    upper = bits & ({64{1'b1}} << start);
+    if (upper != '0) begin
+      return lowest_onehot64(upper);
+    end
+    return lowest_onehot64(bits);
+  endfunction
+
   function automatic logic [3:0] lowest16(input logic [15:0] bits);
     logic [3:0] index;
     index = 4'd0;
@@ -287,9 +307,9 @@ module sched
   assign bypass = last_alloc_valid & (last_alloc_stream == check_stream) & (last_alloc_id == check_id);
   assign merge_candidates = check_match & entry_live & ~entry_saturated;
   assign merge_found = bypass | (merge_candidates != '0);
-  assign merge_onehot = bypass ? (ENTRIES'(1) << last_alloc_entry) : (ENTRIES'(1) << lowest64(merge_candidates));
+  assign merge_onehot = bypass ? (ENTRIES'(1) << last_alloc_entry) : lowest_onehot64(merge_candidates);
   assign alloc_entry = lowest64(~entry_live);
-  assign alloc_onehot = ENTRIES'(1) << alloc_entry;
+  assign alloc_onehot = lowest_onehot64(~entry_live);
   assign check_hit = check_valid & cache_hit;
   assign check_merge = check_valid & ~cache_hit & merge_found;
   assign check_alloc = check_valid & ~cache_hit & ~merge_found;
@@ -352,7 +372,7 @@ module sched
 
   assign free_any = freeable != '0;
   assign free_entry = lowest64(freeable);
-  assign free_onehot = free_any ? (ENTRIES'(1) << free_entry) : '0;
+  assign free_onehot = lowest_onehot64(freeable);
 
   logic free_count_clk;
 
@@ -458,7 +478,7 @@ module sched
   assign pick_next = rotate_lowest64(header_ready, pick_start);
   assign pick_move = pick_valid & (~hdr_req_valid | hdr_req_ready);
   assign pick_load = (~pick_valid | pick_move) & (header_ready != '0);
-  assign pick_onehot = pick_load ? (ENTRIES'(1) << pick_next) : '0;
+  assign pick_onehot = pick_load ? rotate_onehot64(header_ready, pick_start) : '0;
 
   clock_gate u_pick_valid_cg (
     .clk         (clk),
@@ -639,7 +659,7 @@ module sched
 
   assign fetch_next = rotate_lowest64(entry_header_in, fetch_start);
   assign fetch_begin = (fetch_state == FETCH_IDLE) & (entry_header_in != '0);
-  assign fetch_onehot = fetch_begin ? (ENTRIES'(1) << fetch_next) : '0;
+  assign fetch_onehot = fetch_begin ? rotate_onehot64(entry_header_in, fetch_start) : '0;
   assign buffer_read0 = (fetch_state == FETCH_READ0) & ~beat_valid;
   assign buffer_read1 = (fetch_state == FETCH_READ1) & ~beat_valid;
   assign calc_load = (fetch_state == FETCH_CALC) & (~stage_valid | stage_take);
@@ -1256,9 +1276,22 @@ module sched
     assign visible_here = visible_valid[VISIBLE_DELAY-1] & (visible_entry[VISIBLE_DELAY-1] == 6'(e));
     assign replay_here = replay_push & (replay_entry == 6'(e));
 
+    // The gate opens whenever an event may touch the entry, not only when
+    // one does, so that the picks' priority logic and the cache compare feed
+    // the registers' inputs and never the gate's enable.
+    logic lookup_may;
+    logic free_may;
+    logic pick_may;
+    logic replay_may;
+
+    assign lookup_may = check_valid & (~live_q | check_match[e] | (last_alloc_valid & (last_alloc_entry == 6'(e))));
+    assign free_may = freeable[e];
+    assign pick_may = header_ready[e];
+    assign replay_may = replay_valid & (replay_entry == 6'(e));
+
     clock_gate u_control_cg (
       .clk         (clk),
-      .enable      (alloc_here | merge_here | free_here | pick_here | header_here | fetch_here | complete_here | visible_here | replay_here | rst),
+      .enable      (lookup_may | free_may | pick_may | header_here | header_in_q | complete_here | visible_here | replay_may | rst),
       .test_enable (scan_en),
       .gclk        (control_clk)
     );
