@@ -22,6 +22,12 @@ PORT_SKEW_LIMIT := 30
 # GLOBAL ROUTE
 GRT_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
+# ECO
+# Repair on extracted parasitics of the routed database. The hold margin
+# covers the difference between this extraction and sign-off's.
+ECO_SETUP_ITERATIONS := 1000
+ECO_HOLD_MARGIN := 2
+
 # FINISH
 # The rows carry the implant of their neighbours, so each flavour brings its
 # own fillers (DPL-0050 otherwise).
@@ -37,17 +43,18 @@ VIEW_CORNERS := slow typical fast
 export CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export HOLD_MARGIN SLVT_LIMIT
 export CLOCK_GATE_CELL GATE_MAX_SINKS GATE_DIAMETER SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT CLOCK_DELAY_BUFFER CLOCK_ALIGN_TOLERANCE SRAM_CLOCK_LEAD PORT_SKEW_LIMIT
-export GRT_ADJUSTMENTS FILL_CELLS VIEW_DIR
+export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_HOLD_MARGIN FILL_CELLS VIEW_DIR
 
 BACKEND_INPUTS := flow/corners.tcl flow/report_stage.tcl $(FUNC_SDC)
 BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
   $(MIN_CLOCK_ROUTING_LAYER) $(CLOCK_WIRE_LAYER) $(SLVT_LIMIT) $(PORT_SKEW_LIMIT)
 
-.PHONY: cts groute droute final views signoff_run
+.PHONY: cts groute droute eco final views signoff_run
 
 cts: $(BUILD_DIR)/4_2_hold.odb
 groute: $(BUILD_DIR)/5_1_grt.odb
 droute: $(BUILD_DIR)/5_2_route.odb
+eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final.png
 views: $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
   $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
@@ -78,13 +85,19 @@ $(BUILD_DIR)/5_2_route.stamp: $(BUILD_DIR)/5_1_grt.odb flow/detail_route.tcl FOR
 $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
 	$(call run_openroad,5_2_route,flow/detail_route.tcl,$(BUILD_DIR)/5_1_grt.odb)
 
+$(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(ECO_SETUP_ITERATIONS) $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
+	$(call run_openroad,5_3_eco,flow/eco.tcl,$(BUILD_DIR)/5_2_route.odb)
+
 # 6 FINISH
 # The database, DEF, netlist and SPEF come from one session.
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/6_final.stamp
-	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_2_route.odb)
+	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_3_eco.odb)
 
 $(BUILD_DIR)/6_final_gds.stamp: $(BUILD_DIR)/6_final.def flow/stream_gds.py FORCE
 	$(call stamp,$(BUILD_DIR)/6_final.def flow/stream_gds.py,$(PLATFORM_DIR) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))

@@ -11,6 +11,15 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# CONSTRAINTS
+# The router finds clock nets through the timer, so the SDC is read before
+# routing. Without it the tree is routed as signal nets, off the clock layers.
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+# scan_en and scan_mode hold one value in each sign-off mode, which never
+# times a path from them, so those paths are cut here while both stay free.
+set_false_path -from [get_ports {scan_en scan_mode}]
+
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that is left.
 set congestion_file $report_dir/5_1_grt_congestion.rpt
@@ -21,11 +30,6 @@ if {[catch {tee -file $report_dir/5_1_grt_route.rpt {global_route -congestion_re
 
 # TIMING ON ROUTE ESTIMATES
 estimate_parasitics -global_routing
-set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
-# scan_en and scan_mode hold one value in each sign-off mode, which never
-# times a path from them, so those paths are cut here while both stay free.
-set_false_path -from [get_ports {scan_en scan_mode}]
 report_stage 5_1_grt_before_repair
 
 # REPAIR
