@@ -44,12 +44,13 @@ module fifo #(
 
   assign next_read_ptr = read_ptr + 1'b1;
 
+  // Opened while the FIFO holds an entry, as explained at the head register.
   reg_bank #(.WIDTH(PTR_W + 1)) u_read_ptr (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .load    (pop),
-    .d       (next_read_ptr),
+    .load    (!empty),
+    .d       (pop ? next_read_ptr : read_ptr),
     .q       (read_ptr)
   );
 
@@ -86,12 +87,19 @@ module fifo #(
     end
   end
 
+  // The head's gate opens on any push or while the FIFO holds an entry, and
+  // pop only selects the input, because the consumer's pop comes late and
+  // a gate's enable is due about 100 ps before a register input.
+  logic [WIDTH-1:0] head_next;
+
+  assign head_next = head_from_push ? push_data : (pop ? next_entry : head);
+
   reg_bank #(.WIDTH(WIDTH), .RESET(1'b0)) u_head (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
-    .load    (pop || head_from_push),
-    .d       (head_from_push ? push_data : next_entry),
+    .load    (push || !empty),
+    .d       (head_next),
     .q       (head)
   );
 
