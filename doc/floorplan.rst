@@ -19,8 +19,8 @@ Its area comes from the synthesized cell and macro area at the starting utilizat
    H = 1.6129\,W
 
 ``W`` is rounded up to 0.108 um (two sites) and ``H`` to 0.54 um (two rows), so the notch corner ``(W/2, H/2)`` lies on the site and row grid.
-Until RTL freeze ``FP_WIDTH`` and ``FP_HEIGHT`` in ``flow/flow.mk`` stay empty and the floorplan derives the outline from ``build/gmm/1_synth.v``.
-At freeze both are set there, which fixes the outline.
+Until RTL freeze ``FP_WIDTH`` and ``FP_HEIGHT`` in ``flow/flow.mk`` stayed empty and the floorplan derived the outline from ``build/gmm/1_synth.v``.
+Both are now set there to the outline of the frozen netlist, the last row below.
 
 .. list-table:: Outline
    :header-rows: 1
@@ -41,6 +41,10 @@ At freeze both are set there, which fixes the outline.
      - 13,186
      - 15,201
      - 212.436 x 342.900 (bounding box 72,844 um2)
+   * - frozen RTL, commit ``0b96e7e`` (99,240 cells)
+     - 13,238
+     - 15,201
+     - 212.652 x 343.440 (bounding box 73,033 um2)
 
 Macros
 ------

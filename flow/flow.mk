@@ -17,12 +17,12 @@ NETLIST := $(BUILD_DIR)/1_synth.v
 FUNC_SDC ?= constraints/func.sdc
 
 # FLOORPLAN
-# FP_WIDTH and FP_HEIGHT stay empty until RTL freeze, and the outline follows
-# the synthesized area. Set both to fix it.
+# The outline is fixed at RTL freeze (commit 0b96e7e), derived in
+# doc/plan.rst from 52% utilization of the L on the frozen netlist.
 FP_UTILIZATION := 0.52
 FP_ASPECT := 1.6129
-FP_WIDTH :=
-FP_HEIGHT :=
+FP_WIDTH := 212.652
+FP_HEIGHT := 343.440
 MACRO_HALO := 2.0
 
 # SCAN
