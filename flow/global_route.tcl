@@ -61,8 +61,12 @@ if {[catch {repair_timing -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) 
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 check_placement -verbose
-if {[catch {tee -file $report_dir/5_1_grt_repair.rpt {global_route -end_incremental -congestion_report_file $congestion_file}} message]} {
-  error "global route: overflow after repair, see $congestion_file ($message)"
+# The incremental route of the repaired nets ended congested in run route-1
+# once the clock nets were held to M4 to M7 (GRT-0116), so the whole design
+# is routed again after it.
+global_route -end_incremental -allow_congestion
+if {[catch {tee -file $report_dir/5_1_grt_repair.rpt {global_route -congestion_report_file $congestion_file -verbose}} message]} {
+  error "global route: overflow after repair, see $congestion_file and the layer table in $report_dir/5_1_grt_repair.rpt ($message)"
 }
 estimate_parasitics -global_routing
 report_stage 5_1_grt
