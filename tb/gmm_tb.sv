@@ -409,6 +409,9 @@ module gmm_tb;
   int latency_worst;
   int last_latency;
   logic last_hit;
+  int traced_stream;                // stream of the senone whose score cycles are kept, or -1
+  logic [15:0] traced_id;
+  longint traced_cycles [$];
   longint last_accept [STREAMS];
   longint last_accept_any;
   int accept_run;                   // IDs accepted in consecutive cycles up to the last one
@@ -548,6 +551,7 @@ module gmm_tb;
     end
     last_latency = latency;
     last_hit = hit;
+    if (s == traced_stream && id == traced_id) traced_cycles.push_back(cycle);
 
     scores_seen++;
     total_scores++;
@@ -1127,6 +1131,8 @@ module gmm_tb;
     longint scores_before;
     logic [31:0] misses_before;
     logic [31:0] misses;
+    logic [31:0] merges_before;
+    logic [31:0] merges;
 
     start_core(4'd6);
 
@@ -1277,6 +1283,31 @@ module gmm_tb;
       if (misses - misses_before != 32'd1)
         fail($sformatf("CACHE_MISSES rose by %0d for one repeated senone", misses - misses_before));
     end
+
+    // REPLAYS OF ONE ENTRY
+    // Nine requests of one senone are all merged long before it completes, so its entry owes
+    // nine scores. With no hit and no other senone in flight they leave one a cycle.
+    read_register(REG_MERGES, merges_before);
+    push_frame(0, random_vector(test_rng, 2));
+    while (!frame_open[0]) step();
+    id = fresh;
+    fresh += 16'h0035;
+    traced_stream = 0;
+    traced_id = id;
+    traced_cycles.delete();
+    for (int k = 0; k < 9; k++) push_id(0, id, k == 8);
+    wait_quiet(5000, "replays of one entry");
+    traced_stream = -1;
+    read_register(REG_MERGES, merges);
+    if (merges - merges_before != 32'd8)
+      fail($sformatf("MERGES rose by %0d for nine requests of one senone in flight, expected 8",
+                     merges - merges_before));
+    if (traced_cycles.size() != 9)
+      fail($sformatf("%0d scores seen for nine requests of one senone", traced_cycles.size()));
+    if (traced_cycles[8] - traced_cycles[0] != 8)
+      fail($sformatf("the nine scores owed by one tracker entry left over %0d cycles, expected one a cycle (9)",
+                     traced_cycles[8] - traced_cycles[0] + 1));
+    $display("timing: nine replays of one entry in %0d cycles", traced_cycles[8] - traced_cycles[0] + 1);
 
     // BACK-TO-BACK REPEATS
     push_frame(2, random_vector(test_rng, 2));
@@ -1870,6 +1901,9 @@ module gmm_tb;
     latency_worst = 0;
     last_latency = 0;
     last_hit = 1'b0;
+    traced_stream = -1;
+    traced_id = '0;
+    traced_cycles.delete();
 
     test_name = "workload";
     seed = 1;
