@@ -22,11 +22,23 @@ step() {
   fi
 }
 
-step "sign-off lock, design, bench, mutants" make check
+# The bench checks and the flow share no files, so they run side by side.
+mkdir -p build
+make check > build/ci_check.log 2>&1 &
+check_pid=$!
+
 step "flow through placement" make place
 step "supplies and macros of the placed database" make check_place
 step "early sign-off on the placed database" make early
 step "floorplan and scan targets" make check_floorplan
+
+check_result() {
+  local status=0
+  wait "$check_pid" || status=$?
+  cat build/ci_check.log
+  return "$status"
+}
+step "sign-off lock, design, bench, coverage, mutants" check_result
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
