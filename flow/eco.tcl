@@ -54,6 +54,9 @@ foreach net [$block getNets] {
 # Setup first, in functional mode and without clock reconvergence pessimism
 # removal as in the earlier stages, then hold with the scan pins free.
 global_route -start_incremental
+# Slew first: in run route-1 the extracted scan enable tree left 52 clock
+# gate SE pins over the kit's 320 ps at SS, which repair on estimates had met.
+repair_design -verbose
 set scan_pins [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_pins
 set sta_crpr_enabled 0

@@ -20,9 +20,9 @@ foreach row [$block getRows] {
 }
 set cell_area 0
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    incr cell_area [expr {wide([$box dx]) * [$box dy]}]
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    incr cell_area [expr {wide([$master getWidth]) * [$master getHeight]}]
   }
 }
 set site [[lindex [$block getRows] 0] getSite]

@@ -88,3 +88,23 @@ A record of each run that decided something is beside this table.
      - not run
      - 98,657 cells synthesized, 0.555 of the L placed, 34 SLVT
      - this table
+   * - route-1
+     - ``c2ce9af`` RTL, backend of ``e956307`` with ``3b1e9b4``'s global route
+     - 5_2_route (0 violations), then fill and GDS
+     - -20.4 after the tree, -0.7 at global route (global-route RC)
+     - -150.7, -0.7
+     - +4.9 (SS), -7.2 (FF) at global route
+     - 0 (24.94%)
+     - 0 (router)
+     - 104,876 cells, 1,621 SLVT
+     - ``route-1.rst``
+   * - route-2
+     - ``0b96e7e`` (frozen RTL, fixed outline)
+     - 5_1_grt
+     - +0.8 after the tree, -19.5 at global route (global-route RC)
+     - 0, -23.1
+     - +4.0 (SS), -2.2 (FF) at global route
+     - 0 (24.92%)
+     - not run
+     - 105,913 cells, 400 SLVT
+     - ``route-1.rst``

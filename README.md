@@ -9,7 +9,9 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 The picture is the placed design of run place-2 (commit `1558710`): the notch is the empty north-east quarter.
 
-**Status: not signed off.** The full design has been placed, given a clock tree, repaired for hold and routed globally (run grt-1). Detailed routing, the GDS and the whole sign-off run are still open, and the RTL is not frozen.
+**Status: not signed off.** The RTL is frozen at commit `0b96e7e`, and the outline that 52% utilization of the L gives on its netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
+Run route-1 took the RTL of commit `c2ce9af` to detailed routing (`runs/route-1.rst`), and its tree stage asked for the last two RTL changes.
+Run route-2, on the frozen RTL, has reached global routing. Neither run has a whole sign-off verdict yet.
 
 ## Targets and measured figures
 
@@ -17,23 +19,22 @@ Figures come from the commit or run named in each row, on the full design at `LA
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | bench, commit `7f5aa93` |
-| cache-hit latency, ID taken to score valid | at most 7 cycles | 5 cycles, worst over the timing run | `scripts/check_bench.py` on the bench logs of `make check`, commit `ac7c82f` |
-| bench runs on the RTL | all pass | 7 of 7 | `signoff --only bench`, commit `c2ce9af` |
-| bench on the synthesized netlist | all pass from three random starts and all ones | 7 of 7 runs from each start | `signoff --only gatesim` (final netlist not yet built), commit `ac7c82f` |
-| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | `signoff --only coverage`, commit `c2ce9af` |
-| mutants caught | 26 of 30, and 14 of 20 in control | 26 of 30, and 19 of 20 | `signoff --only mutants`, commit `c2ce9af` |
-| cells | about 50,000 | 98,657 (91,686 logic) | synthesis, commit `c2ce9af` |
-| utilization of the L at start | 52% | 51.9% at the floorplan, 55.5% placed | floorplan report and `check_floorplan` on the placed database, commit `ac7c82f` |
-| local density of lanes and register file | at most 65% | at most 65%, none over | place-2 |
-| setup at SS after global routing | met | -21.0 ps, total -41.6 ps, all on `sen_` and `score_` input paths that commit `c2ce9af` shortens | grt-1, global-route parasitics |
-| hold at SS and FF after global routing | met | +4.1 ps (SS), -0.4 ps (FF) | grt-1 |
-| clock-pin slew | at most 60 ps at TT | 56.1 ps at SS | cts-2, cts-3 |
-| port registers near the mean clock arrival | within 30 ps | 607 of 607 `clk` and 186 of 186 `lite_clk` within 20 ps | cts-3 tree report |
-| global-route overflow | 0 | 0, 24.9% of the routing resources used | grt-1 |
-| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,564 or 1,565 flops; shift simulation passes on all 12 (257 bits checked on each) | `make scan_shift` on the placed netlist, commit `888db60` |
-| core clock, setup and hold at SS and FF with extracted parasitics | met | not routed in detail yet | open |
-| SLVT share | at most 35% of cells | 1,137 of 104,638 cells (1.1%) after global routing | grt-1 |
+| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | `make check`, commit `d8e3de7` |
+| cache-hit latency, ID taken to score valid | at most 7 cycles | 5 cycles, worst over the timing run | `scripts/check_bench.py` on the bench logs of `make check`, commit `d8e3de7` |
+| bench runs on the RTL | all pass | 7 of 7 | `make check`, commit `d8e3de7` |
+| bench on the synthesized netlist | all pass from three random starts and all ones | 7 of 7 runs from each start | `signoff --only gatesim`, commit `ac7c82f` (not yet run on the frozen RTL) |
+| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | `make check`, commit `d8e3de7` |
+| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), and 19 of 20 (95%) | `make check`, commit `d8e3de7` |
+| cells | about 50,000 | 99,240 (92,265 logic) | synthesis, commit `0b96e7e` |
+| utilization of the L at start | 52% | 51.9% at the floorplan, 55.5% placed | floorplan report and `check_floorplan`, route-2 |
+| setup at SS, global-route parasitics | met | -19.5 ps, total -23.1 ps: `score_tready` into the counter pulse gate of `regs` | route-2 |
+| hold at SS and FF, global-route parasitics | met | +4.0 ps (SS), -2.2 ps (FF) | route-2 |
+| clock-pin slew | at most 60 ps at TT | 74.0 ps at SS, on the `score_` port registers; not yet judged at TT | route-2, global route |
+| port registers near the mean clock arrival | within 30 ps | 623 of 623 `clk` and 186 of 186 `lite_clk` within 28 ps | route-2, global route |
+| global-route overflow | 0 | 0, 24.9% of the routing resources, clock nets on M4 to M7 | route-2 |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops; shift simulation passes on all 12 | `make scan_shift` on the placed netlist of route-2 |
+| core clock, setup and hold at SS and FF with extracted parasitics | met | no sign-off timing yet | open |
+| SLVT share | at most 35% of cells | 400 of 105,913 cells (0.4%) | route-2, global route |
 | static IR drop | at most 3% per rail | not run yet | open |
 | DRC and LVS | clean | not run yet | open |
 
@@ -43,15 +44,15 @@ Six lanes, the smallest accepted count, would remove about 5,800 cells at the 2,
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the flow through placement with scan, a clock tree that meets the slew and port-register limits (`runs/cts-2.rst`, `runs/cts-3.rst`), hold repair, and global routing without overflow (`runs/grt-1.rst`).
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, frozen at commit `0b96e7e`, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline, and the flow through placement with scan, the clock tree, hold repair and global routing without overflow.
 
 Open:
-- detailed routing, fill, GDS and hand-off views: the scripts are in `flow/`, and the fill and GDS scripts have run on a filled placement; detailed routing of the grt-1 database was started at the end of this work and has no result on record;
-- the whole sign-off run (`make signoff`), with timing in both modes at SS and FF, layout, IR drop, DRC and LVS;
-- setup on the input paths of `m_axi_arready` into the AR queues' head gates (-7 ps at the tree stage), which needs an RTL change in `axi_rd`;
-- the clock nets are routed as signal nets, since the global router finds no clock net (grt-1);
-- RTL freeze and the outline that goes with it, which wait for the sign-off run on the RTL of commit `c2ce9af`;
-- the cell count, 98,657 against the estimate of about 50,000, listed in `signoff/pending`.
+- the whole sign-off run (`make signoff`) on the frozen RTL, with timing in both modes at SS and FF, layout, IR drop, DRC and LVS;
+- detailed routing of route-2, and the ECO stage (`flow/eco.tcl`), whose steps before detailed routing have run only on a global-route database;
+- `score_tready` into the counter pulse gate of `regs` (-19.5 ps at global route in route-2), which detailed routing or the ECO stage may close, or else an enable that takes `score_tvalid` in place of the handshake;
+- the clock-pin slew of the `score_` port registers (74.0 ps at SS, fed by one gate copy across the west edge), to be judged at TT by the sign-off;
+- the cell count, 99,240 against the estimate of about 50,000, listed in `signoff/pending`;
+- four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
 
@@ -76,7 +77,7 @@ The test command, which CI runs:
 | `make check_cases` | plants a fault for each of the project's own checks and passes only if each one fails |
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
-`make ci` took 66 minutes on a clean clone, 38 of them in timing-driven global placement, against an aim of 20, and coverage now adds about four minutes to `make check`.
+`make ci` took 49 minutes on a clean clone of commit `5a9a68b` at 4 threads beside other runs, 33 of them in timing-driven global placement, against an aim of 20. The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
 
