@@ -195,7 +195,7 @@ DRAM read master (AXI4, ``clk``)
    * - ``m_axi_araddr[39:0]``
      - out
      - 40
-     - byte address, 32-byte aligned
+     - byte address, 64-byte aligned
    * - ``m_axi_arlen[7:0]``
      - out
      - 8

@@ -79,3 +79,57 @@ Detailed routing (``flow/detail_route.tcl``, 8 threads) took 2 hours 8 minutes a
 
 After the first iteration most violations lay on M2 (1,533 end-of-line keep-out, 279 end-of-line, 142 shorts) and M3 (737 spacing), around the cells' pin access.
 The total wire length is 863,378 um, 58% of it on M2 and M3.
+
+Fill and GDS
+------------
+
+The finish stage stopped at its first attempt, since it asked a ``dbBox`` for ``dx``; it now takes the cells' area from their masters.
+Its second attempt placed 652,860 filler cells, left no site empty, and read with extracted parasitics::
+
+    slow     setup worst     -5.4 ps  total      -10.2 ps
+    slow     hold  worst      4.7 ps  total        0.0 ps
+    fast     hold  worst     -8.3 ps  total     -243.8 ps
+    clk      18591 registers, slow late arrival min 290.3 mean 339.3 max 367.8 ps, clock pin slew up to 52.0 ps
+
+The GDS (192 MB) streamed in 26 seconds, with both fakeram masters left as black boxes.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/gmm.toml --record -j 10`` ran on this database, its GDS and the synthesized netlist of ``c2ce9af``, from a checkout of ``e956307``.
+The slack it found equals the finish stage's own extraction to the 0.1 ps::
+
+    fail setup/func/SS: -0.00544 ns (at least 0), u_sched.pick_entry[0]$_SDFF_PP0_/QN to hdr_req_addr[30]$_SDFF_PP0_/D; 2 of 40773 endpoints miss
+    fail hold/func/FF: -0.008259 ns (at least 0), ...g_lane[2].u_lane.g_word[0].u_word.q[82]$_DFF_P_/QN to ...g_lane[3].u_lane.g_word[1].u_word.q[98]$_DFF_P_/SI; 140 of 40771 endpoints miss
+    fail slew/func/SS: 52 pins over; worst u_score_engine.g_lane[0].u_lane.u_address.u_gate.u_icg/SE 0.3939 ns (at most 0.32)
+    fail constant_output: 26 constant outputs not listed under [[allow]] what = "constant_output": m_axi_araddr[0], ...
+    fail unread_input: 20 unread inputs not listed under [[allow]] what = "unread_input": s_axil_araddr[0], ...
+
+The checks that ended before this record was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - result
+     - checks
+   * - pass
+     - lock, size, design, bench, placement, coverage, equiv, grid, lvs, crossings, gatesim, power, macros, mutants, ir, parasitics, corners, drc, rtl
+   * - fail
+     - structure, electrical, slack
+   * - N/A
+     - rebuilt, frozen (nothing configured), antenna (the kit has no antenna rules)
+   * - not reported at landing
+     - clocks, sdc, constrained, exceptions, routing, levels, goals, faults, record
+
+The structure check listed 26 constant outputs and 20 unread inputs.
+Each is a property of the interface: bursts start on 64-byte lines and are at most 16 beats long, the register block answers OKAY or SLVERR only, score beats carry zero in ``[63:50]``, register addresses are word aligned and senone IDs take 16 of the 32 bits of ``sen_tdata``.
+They are now listed under ``[[allow]]`` with that reason, and the interface table now gives the 64-byte alignment that synthesis showed.
+Slack and the slew misses stand in ``signoff/pending``.
+The hold misses are scan inputs fed from the neighbouring lane's word registers at FF, the two setup misses end at ``hdr_req_addr``, and the slew misses are the branches of the scan enable tree to the lanes' address gates.
+
+ECO trial
+---------
+
+``flow/eco.tcl`` ran on this run's routed database beside the sign-off run, at 4 threads.
+On its own extraction it found the same setup and hold as the sign-off (58 setup and 502 hold endpoints within its margins), changed or added 530 cells (399 of them hold buffers) and removed the wires of 1,083 nets.
+Its detailed routing was then killed by the out-of-memory killer (24.4 GB, beside the sign-off's DRC), so its result is unknown, and the ECO stage has still not routed a change to the end.

@@ -44,6 +44,22 @@ modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through reset_sync"
 
 [[allow]]
+what = "constant_output"
+names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
+         "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+         "s_axil_bresp[0]", "s_axil_rresp[0]",
+         "score_tdata[50]", "score_tdata[51]", "score_tdata[52]", "score_tdata[53]", "score_tdata[54]", "score_tdata[55]", "score_tdata[56]",
+         "score_tdata[57]", "score_tdata[58]", "score_tdata[59]", "score_tdata[60]", "score_tdata[61]", "score_tdata[62]", "score_tdata[63]"]
+reason = "bursts start on 64-byte lines and are at most 16 beats long, the register block answers OKAY or SLVERR only, and score beats carry zero in [63:50] (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]",
+         "sen_tdata[16]", "sen_tdata[17]", "sen_tdata[18]", "sen_tdata[19]", "sen_tdata[20]", "sen_tdata[21]", "sen_tdata[22]", "sen_tdata[23]",
+         "sen_tdata[24]", "sen_tdata[25]", "sen_tdata[26]", "sen_tdata[27]", "sen_tdata[28]", "sen_tdata[29]", "sen_tdata[30]", "sen_tdata[31]"]
+reason = "register addresses are word aligned and senone IDs are 16 bits, so those address bits and sen_tdata[31:16] are ignored (doc/interface.rst)"
+
+[[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "lockup latches where a scan chain passes between clk and lite_clk"
