@@ -203,6 +203,7 @@ module gmm_top
     .push_valid            (push_valid),
     .push_stream           (push_stream),
     .sent_valid            (sent_valid),
+    .sent_may              (score_tvalid),
     .sent_stream           (sent_stream)
   );
 
@@ -381,6 +382,7 @@ module gmm_top
     .sen_protocol    (sen_protocol),
     .read_error      (read_error),
     .count_sent      (sent_valid),
+    .count_sent_may  (score_tvalid),
     .count_hit       (count_hit),
     .count_miss      (count_miss),
     .count_merge     (count_merge),

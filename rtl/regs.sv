@@ -44,6 +44,7 @@ module regs
   input  logic                sen_protocol,
   input  logic                read_error,
   input  logic                count_sent,
+  input  logic                count_sent_may,  // high whenever count_sent can be
   input  logic                count_hit,
   input  logic                count_miss,
   input  logic                count_merge,
@@ -656,9 +657,13 @@ module regs
 
   assign pulse_in = {count_gaussian, count_merge, count_miss, count_hit, count_sent};
 
+  // The gate opens on score_tvalid rather than on the handshake, so the
+  // score_tready input reaches only the pulse flip-flop's data, not the gate
+  // enable.  The enable covers every cycle with a pulse, and the flip-flop
+  // loads pulse_in, so an extra open cycle loads the same value.
   clock_gate u_pulse_cg (
     .clk         (clk),
-    .enable      ((pulse_in != '0) | (count_pulse != '0) | rst),
+    .enable      ((pulse_in[COUNTERS-1:1] != '0) | count_sent_may | (count_pulse != '0) | rst),
     .test_enable (scan_en),
     .gclk        (pulse_clk)
   );

@@ -51,6 +51,7 @@ module sen_in
   input  logic                      push_valid,
   input  logic [1:0]                push_stream,
   input  logic                      sent_valid,
+  input  logic                      sent_may,     // high whenever sent_valid can be
   input  logic [1:0]                sent_stream
 );
 
@@ -251,6 +252,7 @@ module sen_in
     logic          accepted_last;
     logic          push_here;
     logic          sent_here;
+    logic          sent_may_here;
     logic          loaded_here;
     stream_state_t state_next;
     logic          feat_ready_next;
@@ -278,6 +280,8 @@ module sen_in
     assign accepted_last = accepted_here & capture_last;
     assign push_here = push_valid & (push_stream == 2'(s));
     assign sent_here = sent_valid & (sent_stream == 2'(s));
+    // Gate enable only: a superset of sent_here that leaves out score_tready.
+    assign sent_may_here = sent_may & (sent_stream == 2'(s));
     assign loaded_here = feat_wr_valid & (feat_wr_stream == 2'(s)) & (feat_wr_beat == 3'd4);
 
     // The list-done flag is set one edge after the last ID is taken, together
@@ -426,7 +430,7 @@ module sen_in
 
     clock_gate u_queued_cg (
       .clk         (clk),
-      .enable      (push_here | sent_here | rst),
+      .enable      (push_here | sent_may_here | rst),
       .test_enable (scan_en),
       .gclk        (queued_clk)
     );

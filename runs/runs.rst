@@ -107,4 +107,4 @@ A record of each run that decided something is beside this table.
      - 0 (24.92%)
      - not run
      - 105,913 cells, 400 SLVT
-     - ``route-1.rst``
+     - ``route-2.rst``
