@@ -138,9 +138,42 @@ global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_conges
 # DETAILED ROUTE OF THE CHANGED NETS
 set drc_file $report_dir/5_3_eco_drc.rpt
 file delete $drc_file
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that repair did not touch. The wires of every net on that pin's cell
+# are then destroyed too and the route is run again, at most three times.
+proc destroy_cell_wires {message} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
+    set inst [$block findInst [file dirname $token]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 if {[llength $changed_nets] > 0} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  detailed_route -output_drc $drc_file -verbose 1
+  set attempt 1
+  while {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
+    if {![string match "*DRT-1231*" $message] || $attempt == 3} {
+      error $message
+    }
+    set count [destroy_cell_wires $message]
+    puts "eco: detailed route attempt $attempt stopped ($message), $count more nets to route"
+    if {$count == 0} {
+      error $message
+    }
+    incr attempt
+  }
 }
 
 set violations 0
