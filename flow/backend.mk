@@ -54,7 +54,7 @@ BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAY
 cts: $(BUILD_DIR)/4_2_hold.odb
 groute: $(BUILD_DIR)/5_1_grt.odb
 droute: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
+eco: $(BUILD_DIR)/5_4_eco_route.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final.png
 views: $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
   $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
@@ -91,13 +91,19 @@ $(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_IN
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
 	$(call run_openroad,5_3_eco,flow/eco.tcl,$(BUILD_DIR)/5_2_route.odb)
 
+$(BUILD_DIR)/5_4_eco_route.stamp: $(BUILD_DIR)/5_3_eco.odb flow/eco_route.tcl FORCE
+	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/eco_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.stamp
+	$(call run_openroad,5_4_eco_route,flow/eco_route.tcl,$(BUILD_DIR)/5_3_eco.odb)
+
 # 6 FINISH
 # The database, DEF, netlist and SPEF come from one session.
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_4_eco_route.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_4_eco_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/6_final.stamp
-	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_3_eco.odb)
+	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_4_eco_route.odb)
 
 $(BUILD_DIR)/6_final_gds.stamp: $(BUILD_DIR)/6_final.def flow/stream_gds.py FORCE
 	$(call stamp,$(BUILD_DIR)/6_final.def flow/stream_gds.py,$(PLATFORM_DIR) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))

@@ -56,7 +56,8 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # Slew first: in run route-1 the extracted scan enable tree left 52 clock
 # gate SE pins over the kit's 320 ps at SS, which repair on estimates had met.
-repair_design -verbose
+# New buffers are judged on estimated wires until routed, hence the margin.
+repair_design -slew_margin 10 -verbose
 set scan_pins [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_pins
 set sta_crpr_enabled 0
@@ -135,74 +136,7 @@ close $report
 puts "eco: [dict size $changed_cells] cells changed or added, [llength $changed_nets] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
 
-# DETAILED ROUTE OF THE CHANGED NETS
-set drc_file $report_dir/5_3_eco_drc.rpt
-file delete $drc_file
-# The router can stop with DRT-1231 on a pin without an access point, on a
-# net that repair did not touch. The wires of every net on that pin's cell
-# are then destroyed too and the route is run again, at most three times.
-proc destroy_cell_wires {message} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach token [regexp -all -inline {[^\s()]+/[^\s()]+} $message] {
-    set inst [$block findInst [file dirname $token]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr count
-      }
-    }
-  }
-  return $count
-}
-
-if {[llength $changed_nets] > 0} {
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-  set attempt 1
-  while {[catch {detailed_route -output_drc $drc_file -verbose 1} message]} {
-    if {![string match "*DRT-1231*" $message] || $attempt == 3} {
-      error $message
-    }
-    set count [destroy_cell_wires $message]
-    puts "eco: detailed route attempt $attempt stopped ($message), $count more nets to route"
-    if {$count == 0} {
-      error $message
-    }
-    incr attempt
-  }
-}
-
-set violations 0
-if {[file exists $drc_file]} {
-  set channel [open $drc_file]
-  while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr violations
-    }
-  }
-  close $channel
-}
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  if {[$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
-set report [open $report_dir/5_3_eco.rpt w]
-puts $report "router violations $violations"
-puts $report "unrouted nets [llength $unrouted] [lrange $unrouted 0 19]"
-close $report
-puts "eco: $violations router violations, [llength $unrouted] unrouted nets"
-if {[llength $unrouted] > 0} {
-  error "eco: [llength $unrouted] nets have no wires, first [lindex $unrouted 0]"
-}
-
-global_connect
+# Detailed routing follows in a session of its own (flow/eco_route.tcl),
+# since this session's parasitics and the router together outgrew the
+# machine's 47 GB in run route-3.
 write_db $::env(OUTPUT_DB)

@@ -3,9 +3,14 @@ design = "design.json"
 patience = 4
 related_clocks = [["clk", "lite_clk"]]
 
+# The database that timing reads. A partial run can judge the constraints on
+# an earlier routed stage (-D stage=5_2_route); the whole run reads the final one.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/gmm/1_synth.v"
-odb = "build/gmm/6_final.odb"
+odb = "build/gmm/$stage.odb"
 gds = "build/gmm/6_final.gds"
 
 [[macro]]
