@@ -108,3 +108,23 @@ A record of each run that decided something is beside this table.
      - not run
      - 105,913 cells, 400 SLVT
      - ``route-2.rst``
+   * - route-3
+     - ``a49a799``, flow ``700c7ef``
+     - 6_final, GDS, whole sign-off run
+     - -1.3 at global route, -7.5 signed off
+     - -2.8, -15.0
+     - -3.8 (FF) signed off
+     - 0 (25.12%)
+     - 1 (router, against the notch obstruction); deck passes
+     - 105,681 cells, 332 SLVT, 16,022 um2 (sign-off)
+     - ``route-3.rst``
+   * - keygate-1
+     - ``a49a799`` with the key gate change (not landed)
+     - 5_1_grt
+     - -18.0 at global route
+     - -76.2
+     - +4.7 (SS), -5.5 (FF) at global route
+     - 0 (25.02%)
+     - not run
+     - 105,050 cells, 324 SLVT
+     - ``route-3.rst``

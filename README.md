@@ -7,37 +7,42 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 <img src="runs/route.png" width="300" alt="routed design: L outline, score caches in the west leg, parameter buffers along the south edge">
 
-The picture is the GDS of run route-1 (RTL of commit `c2ce9af`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
+The picture is the GDS of run route-3 (RTL of commit `a49a799`, flow of commit `700c7ef`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: not signed off.** The RTL is frozen at commit `0b96e7e`, and the outline that 52% utilization of the L gives on its netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
-Run route-1 took the RTL of commit `c2ce9af` through detailed routing (0 violations), fill and GDS, and a whole `signoff run` was started on it (`runs/route-1.rst`).
-When this landed, that run had passed lock, size, design, bench, placement, coverage, equivalence, grid, LVS, crossings, gatesim, power, macros, mutants, IR drop, parasitics, corners, DRC and rtl, and had failed structure (constant outputs and unread inputs, now listed under `[[allow]]`), electrical (52 scan-enable pins over the slew limit) and slack (-5.4 ps setup, -8.3 ps hold at FF). Its timing audit (clocks, SDC, constraints, exceptions) and the routing, levels, goals, faults and record checks had not reported, so there is no verdict.
-Its tree stage asked for the last two RTL changes. Run route-2, on the frozen RTL, has reached global routing.
+**Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline that 52% utilization of the L gives on the frozen netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
+Run route-3 rebuilt everything from an empty build folder through synthesis, scan, placement, the clock tree, routing, the ECO stage, fill and GDS, and a whole `signoff run signoff/gmm.toml --record` judged it (`runs/route-3.rst`).
+That run ended SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the pending list, and routing failed on one router violation that the list did not yet name. That violation, an M4 wire end of one net within spacing of the notch's routing obstruction, is now listed too, so every miss of that run stands on the pending list.
+The ECO stage has since been given margins for the change that routing the whole design again brings, and a second ECO round on route-3's routed database is the work in progress (run route-4 in `runs/runs.rst`).
 
 ## Targets and measured figures
 
-Figures come from the commit or run named in each row, on the full design at `LANES = 8`.
+Figures come from the commit or run named in each row, on the full design at `LANES = 8`. Route-3 is the RTL of `a49a799` with the flow of `700c7ef`.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | `make check`, commit `d8e3de7` |
-| cache-hit latency, ID taken to score valid | at most 7 cycles | 5 cycles, worst over the timing run | `scripts/check_bench.py` on the bench logs of `make check`, commit `d8e3de7` |
-| bench runs on the RTL | all pass | 7 of 7 | `make check`, commit `d8e3de7` |
-| bench on the synthesized and final netlists | all pass | 14 of 14 items | `signoff` gatesim, route-1 (RTL of `c2ce9af`; not yet run on the frozen RTL) |
-| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | `make check`, commit `d8e3de7` |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), and 19 of 20 (95%) | `make check`, commit `d8e3de7` |
-| cells | about 50,000 | 99,240 (92,265 logic) | synthesis, commit `0b96e7e` |
-| utilization of the L at start | 52% | 51.9% at the floorplan, 55.5% placed | floorplan report and `check_floorplan`, route-2 |
-| setup at SS, global-route parasitics | met | -19.5 ps, total -23.1 ps: `score_tready` into the counter pulse gate of `regs` | route-2 |
-| hold at SS and FF, global-route parasitics | met | +4.0 ps (SS), -2.2 ps (FF) | route-2 |
-| clock-pin slew | at most 60 ps at TT | 74.0 ps at SS, on the `score_` port registers; not yet judged at TT | route-2, global route |
-| port registers near the mean clock arrival | within 30 ps | 623 of 623 `clk` and 186 of 186 `lite_clk` within 28 ps | route-2, global route |
-| global-route overflow | 0 | 0, 24.9% of the routing resources, clock nets on M4 to M7 | route-2 |
-| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops; shift simulation passes on all 12 | `make scan_shift` on the placed netlist of route-2 |
-| core clock, setup and hold at SS and FF with extracted parasitics | met | setup -5.4 ps (2 endpoints), hold -8.3 ps at FF (140 scan inputs), -4.6 ps at TT | `signoff` slack, route-1 (RTL of `c2ce9af`, no ECO stage) |
-| SLVT share | at most 35% of cells | 400 of 105,913 cells (0.4%) | route-2, global route |
-| static IR drop | at most 3% per rail | passes (ideal supplies on the M9 pins) | `signoff` ir, route-1 |
-| DRC and LVS | clean | both pass; detailed routing ended with 0 violations | `signoff` drc and lvs, route-1 |
+| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | `signoff` bench, route-3 |
+| cache-hit latency, ID taken to score valid | at most 7 cycles | 5 cycles, worst over the timing run | `scripts/check_bench.py` on the bench logs of route-3's sign-off run |
+| bench runs on the RTL | all pass | 11 of 11 items | `signoff` bench, route-3 |
+| bench on the synthesized and final netlists | all pass | 14 of 14 items | `signoff` gatesim, route-3 |
+| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | `signoff` coverage, route-3 |
+| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), and 19 of 20 (95%) | `signoff` mutants, route-3 |
+| equivalence, RTL to synthesis to final netlist | proved | 18,790 of 18,790 registers, 173 of 173 outputs | `signoff` equiv and rtl, route-3 |
+| cells | about 50,000 | 99,235 synthesized (92,273 without buffers and ties) | `signoff` size, route-3 |
+| utilization of the L at start | 52% | 51.9% at the floorplan, 55.4% placed, 57.5% routed | floorplan report and `check_floorplan`, route-3 |
+| core clock, setup at SS with extracted parasitics | met | -7.5 ps on 3 of 40,959 endpoints | `signoff` slack, route-3 |
+| hold at SS, TT and FF, both modes | met | -3.8 ps at FF on 2 scan inputs; met at SS and TT | `signoff` slack, route-3 |
+| slew, capacitance | Liberty's limits | 21 scan-enable pins over 320 ps at SS (worst 391.0 ps), 26 at FF | `signoff` electrical, route-3 |
+| clock-pin slew | at most 60 ps at TT | 42.1 ps | `signoff` clocks, route-3 |
+| port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | 20.9 ps and 20.7 ps at SS, 0 of 831 over | `signoff` clocks, route-3 |
+| constraints, exceptions, crossings | clean | pass (12 exceptions, each with its reason) | `signoff` sdc, constrained, exceptions, crossings, route-3 |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops; shift simulation passes on all 12 of the final netlist | `make scan_shift_final`, route-3 |
+| four-state run | no control output unknown after reset | passes, 3,020 cycles | `make fourstate`, commit `a49a799` |
+| SLVT share | at most 35% of cells | 332 of 105,804 cells (0.3%) | `check_floorplan` on route-3's final database |
+| signal layers | M1 to M7 | highest layer used M7, no wiring in the notch | `check_floorplan` on route-3's final database |
+| static IR drop | at most 3% per rail | 1.38% (VDD), 1.23% (VSS), ideal supplies on the M9 pins | `signoff` ir, route-3 |
+| routing | clean | 1 M4 spacing violation against the notch obstruction | `signoff` routing, route-3 |
+| DRC and LVS | clean | both pass; the deck ran on 154 of 770 windows, as the command draws them | `signoff` drc and lvs, route-3 |
+| power, workload at TT | reported | 86.2 mW | `signoff` power, route-3 |
 
 The cell count is about twice the planned estimate.
 Most of it is flip-flops that the plan itself asks for (the 160-entry feature register file, two 128-bit word registers per lane, 64 tracker entries, 64 log-add accumulators, the landing FIFOs and the outstanding-burst queue) and their muxing.
@@ -45,14 +50,14 @@ Six lanes, the smallest accepted count, would remove about 5,800 cells at the 2,
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, frozen at commit `0b96e7e`, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline, and the flow through placement with scan, the clock tree, hold repair and global routing without overflow.
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline, the flow from synthesis to GDS and the hand-off views, and one whole sign-off run on a design rebuilt from an empty build folder (route-3).
 
-Open:
-- the whole sign-off run (`make signoff`) on the frozen RTL, and a verdict of the run on route-1, whose timing audit had not ended at landing;
-- detailed routing of route-2, and the ECO stage (`flow/eco.tcl`): its trial on the routed database of route-1 extracted, repaired (530 cells changed or added, 1,083 nets to route again) and was killed by the out-of-memory killer in its detailed routing, beside the sign-off run;
-- `score_tready` into the counter pulse gate of `regs` (-19.5 ps at global route in route-2), which detailed routing or the ECO stage may close, or else an enable that takes `score_tvalid` in place of the handshake;
-- the clock-pin slew of the `score_` port registers (74.0 ps at SS, fed by one gate copy across the west edge), to be judged at TT by the sign-off;
-- the setup, hold and slew misses of route-1 and the cell count, 99,240 against the estimate of about 50,000, listed in `signoff/pending`;
+Open, each in `signoff/pending` with its figure:
+- setup (-7.5 ps) and hold at FF (-3.8 ps) of route-3. The ECO stage had met hold at +2.0 ps, and routing the whole design again moved both, so the stage now repairs with margins of 5 ps (setup), 6 ps (hold) and 25% (slew);
+- 21 scan-enable pins over the slew limit in route-3, with the same cause;
+- one router violation against the notch's routing obstruction (M4, on the notch's west edge), which two detailed routes left. Keeping cells back from the notch's edges needs a new placement;
+- the cell count, 99,235 against the estimate of about 50,000;
+- the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires did not converge (`runs/route-3.rst`);
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
@@ -73,11 +78,12 @@ The test command, which CI runs:
 | `make model` | both Murphi models and their planted counterexamples |
 | `make fourstate` | four-state Icarus run: no control output unknown after reset |
 | `make scan_shift` | shift simulation through every chain of the placed netlist |
-| `make cts`, `groute`, `droute`, `final`, `views` | clock tree and hold repair, routing, fill and GDS, and the hand-off views |
+| `make cts`, `groute`, `droute`, `eco`, `final`, `views` | clock tree and hold repair, global and detailed routing, the ECO repair on extracted parasitics and its detailed route, fill and GDS, and the hand-off views |
 | `make signoff` | everything to GDS and the views, the whole `signoff run`, then the project's own checks on the result |
 | `make check_cases` | plants a fault for each of the project's own checks and passes only if each one fails |
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
+In run route-3 the stages from synthesis to GDS took about 2 hours 5 minutes (8 threads to global routing, 12 for the two detailed routes of about 40 minutes and 39 GB each), and the whole sign-off run 74 minutes with `-j 10`. Give `make signoff` the thread count, for example `make signoff THREADS=8`; the machine needs about 45 GB free for detailed routing.
 `make ci` took 49 minutes on a clean clone of commit `5a9a68b` at 4 threads beside other runs, 33 of them in timing-driven global placement, against an aim of 20. The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
