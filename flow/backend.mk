@@ -23,10 +23,14 @@ PORT_SKEW_LIMIT := 30
 GRT_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 # ECO
-# Repair on extracted parasitics of the routed database. The hold margin
-# covers the difference between this extraction and sign-off's.
+# Repair on extracted parasitics of the routed database. The design is then
+# routed again from the guides, which in run route-3 moved setup by up to
+# 8 ps, hold at FF by 6 ps and scan enable slews by 20%, so the margins
+# cover that.
 ECO_SETUP_ITERATIONS := 1000
-ECO_HOLD_MARGIN := 2
+ECO_SETUP_MARGIN := 5
+ECO_HOLD_MARGIN := 6
+ECO_SLEW_MARGIN := 25
 
 # FINISH
 # The rows carry the implant of their neighbours, so each flavour brings its
@@ -43,7 +47,7 @@ VIEW_CORNERS := slow typical fast
 export CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export HOLD_MARGIN SLVT_LIMIT
 export CLOCK_GATE_CELL GATE_MAX_SINKS GATE_DIAMETER SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT CLOCK_DELAY_BUFFER CLOCK_ALIGN_TOLERANCE SRAM_CLOCK_LEAD PORT_SKEW_LIMIT
-export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_HOLD_MARGIN FILL_CELLS VIEW_DIR
+export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS VIEW_DIR
 
 BACKEND_INPUTS := flow/corners.tcl flow/report_stage.tcl $(FUNC_SDC)
 BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -86,7 +90,7 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.stamp
 	$(call run_openroad,5_2_route,flow/detail_route.tcl,$(BUILD_DIR)/5_1_grt.odb)
 
 $(BUILD_DIR)/5_3_eco.stamp: $(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(ECO_SETUP_ITERATIONS) $(ECO_HOLD_MARGIN) $(HOLD_BUFFER_PERCENT))
+	$(call stamp,$(BUILD_DIR)/5_2_route.odb flow/eco.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(ECO_SETUP_ITERATIONS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(HOLD_BUFFER_PERCENT))
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
 	$(call run_openroad,5_3_eco,flow/eco.tcl,$(BUILD_DIR)/5_2_route.odb)

@@ -56,12 +56,11 @@ foreach net [$block getNets] {
 global_route -start_incremental
 # Slew first: in run route-1 the extracted scan enable tree left 52 clock
 # gate SE pins over the kit's 320 ps at SS, which repair on estimates had met.
-# New buffers are judged on estimated wires until routed, hence the margin.
-repair_design -slew_margin 10 -verbose
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
 set scan_pins [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_pins
 set sta_crpr_enabled 0
-repair_timing -setup -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -max_iterations $::env(ECO_SETUP_ITERATIONS) -verbose
 set sta_crpr_enabled 1
 unset_case_analysis $scan_pins
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
