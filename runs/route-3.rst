@@ -140,3 +140,9 @@ Diagnosis and what follows
 - Slack and slew: the ECO stage repaired on extracted parasitics to within its margins, and then every wire was routed again, which moves each net's parasitics. The stage now repairs setup with a 5 ps margin, hold with 6 ps and slew with 25%, from the change that this run measured (run route-4).
 - Routing: the router's last violation is a wire end against the notch's routing obstruction, on a net of cells placed against the notch's west edge. The obstruction is not drawn in the GDS, so the deck passes, but the routing check holds the router's rule. A placement blockage a few microns wide along the notch's inner edges, so that no cell pin lies next to the obstruction, needs a new placement and is left for the next full run.
 - The tracker's key gate enables (``u_sched.g_entry[*].u_key_cg``) were the worst setup paths on the detailed route before the ECO. A trial (keygate-1, not landed) opened that gate on any checked lookup while the entry is the next free one, which leaves the cache compare and the merge search out of the enable. Its bench, coverage and mutant figures were unchanged, and on its own placement global routing read -18.0 ps, on other paths (``u_sen_in`` codeword valid into the tracker's header pick, and ``u_sched.pick_entry`` into ``hdr_req_addr``), so it gave no clear gain and stays out.
+
+ECO round with margins (route-4, stopped)
+-----------------------------------------
+
+``5_3_eco`` with the new margins, on route-3's detailed route, repaired 79 nets for slew (119 buffers), took setup to +5.0 ps against its 5 ps margin, and added 2,299 hold buffers to reach +6.0 ps against its 6 ps margin; 2,479 cells were changed or added.
+Its full route was stopped after 12 minutes, so that the second whole sign-off run of route-3 below had the machine to itself, and it has not been judged.

@@ -128,3 +128,13 @@ A record of each run that decided something is beside this table.
      - not run
      - 105,050 cells, 324 SLVT
      - ``route-3.rst``
+   * - route-4
+     - ``a49a799``, flow ``92b0ce5``, from route-3's 5_2_route
+     - 5_3_eco; its route stopped
+     - +5.0 on the ECO's estimates (5 ps margin)
+     - 0
+     - +6.0 on the ECO's estimates (6 ps margin)
+     - not read
+     - not run
+     - 2,479 cells changed or added
+     - ``route-3.rst``

@@ -12,7 +12,7 @@ The picture is the GDS of run route-3 (RTL of commit `a49a799`, flow of commit `
 **Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline that 52% utilization of the L gives on the frozen netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
 Run route-3 rebuilt everything from an empty build folder through synthesis, scan, placement, the clock tree, routing, the ECO stage, fill and GDS, and a whole `signoff run signoff/gmm.toml --record` judged it (`runs/route-3.rst`).
 That run ended SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the pending list, and routing failed on one router violation that the list did not yet name. That violation, an M4 wire end of one net within spacing of the notch's routing obstruction, is now listed too, so every miss of that run stands on the pending list.
-The ECO stage has since been given margins for the change that routing the whole design again brings, and a second ECO round on route-3's routed database is the work in progress (run route-4 in `runs/runs.rst`).
+The ECO stage has since been given margins for the change that routing the whole design again brings. Its repair with those margins ran on route-3's detailed route (run route-4), and its full route was stopped to give the machine to the sign-off run, so it is not yet judged.
 
 ## Targets and measured figures
 
