@@ -132,6 +132,11 @@ The failing and open items::
 
 IR drop was 1.38% (VDD) and 1.23% (VSS) with ideal supplies on the M9 pins, clock pin slew 42.1 ps at TT, and port register skew 20.9 ps for ``clk``.
 The routing miss is now in ``signoff/pending`` beside slack and electrical, with the cause below.
+A second whole run on the same database, with that row listed, ran for 75 minutes beside a CI trial and ended::
+
+    SIGNOFF OPEN gmm (not signed off): 25 passed; open: routing, slack, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's, so ``runs/signoff.csv`` is unchanged.
 The project's own checks on the same result passed: ``make scan_shift_final`` (all 12 chains of the final netlist), ``make check_floorplan`` with ``CHECK_ROUTED=1`` (57.5% of the L, highest signal layer M7, nothing in the notch, 0.31% SLVT), ``make fourstate`` and ``scripts/check_bench.py`` (hit latency 5 cycles, sustained 40,000).
 
 Diagnosis and what follows

@@ -11,7 +11,7 @@ The picture is the GDS of run route-3 (RTL of commit `a49a799`, flow of commit `
 
 **Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline that 52% utilization of the L gives on the frozen netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
 Run route-3 rebuilt everything from an empty build folder through synthesis, scan, placement, the clock tree, routing, the ECO stage, fill and GDS, and a whole `signoff run signoff/gmm.toml --record` judged it (`runs/route-3.rst`).
-That run ended SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the pending list, and routing failed on one router violation that the list did not yet name. That violation, an M4 wire end of one net within spacing of the notch's routing obstruction, is now listed too, so every miss of that run stands on the pending list.
+That run ended SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the pending list, and routing failed on one router violation that the list did not yet name. That violation, an M4 wire end of one net within spacing of the notch's routing obstruction, is now listed too, and a second whole run on the same database then ended SIGNOFF OPEN: 25 passed; open: routing, slack, electrical.
 The ECO stage has since been given margins for the change that routing the whole design again brings. Its repair with those margins ran on route-3's detailed route (run route-4), and its full route was stopped to give the machine to the sign-off run, so it is not yet judged.
 
 ## Targets and measured figures
@@ -84,7 +84,7 @@ The test command, which CI runs:
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
 In run route-3 the stages from synthesis to GDS took about 2 hours 5 minutes (8 threads to global routing, 12 for the two detailed routes of about 40 minutes and 39 GB each), and the whole sign-off run 74 minutes with `-j 10`. Give `make signoff` the thread count, for example `make signoff THREADS=8`; the machine needs about 45 GB free for detailed routing.
-`make ci` took 49 minutes on a clean clone of commit `5a9a68b` at 4 threads beside other runs, 33 of them in timing-driven global placement, against an aim of 20. The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
+`make ci` took 29 minutes on a clean clone of commit `92b0ce5` with an empty `HOME` at 4 threads, beside a sign-off run, 27 of them in the flow to placement, against an aim of 20. The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
 
