@@ -25,8 +25,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # TEST PINS
 # Shift holds scan_mode high, which bypasses the reset synchronisers.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift holds scan_en high, which selects SI on every scan flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free and timed from its port below: the tester raises it for
+# shift and lowers it for capture, so its tree to every scan flop's and clock
+# gate's SE pin is checked for setup and hold at the shift clock.
 
 # PORT DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]

@@ -18,6 +18,14 @@ CLOCK_DELAY_BUFFER := BUFx2_ASAP7_75t_L
 CLOCK_ALIGN_TOLERANCE := 10
 SRAM_CLOCK_LEAD := 80
 PORT_SKEW_LIMIT := 30
+# Scan enable tree (flow/scan_enable_tree.tcl): from the loads upwards, the
+# most loads a buffer drives, the largest half perimeter of its cluster in um
+# (0 for none) and its master; then the delay buffer at the root, the hold
+# slack in ps that the root delay gives every SE pin, and its most buffers.
+SCAN_TREE_LEVELS := 24 40 BUFx4f_ASAP7_75t_L 12 120 BUFx12f_ASAP7_75t_L 8 250 BUFx16f_ASAP7_75t_L
+SCAN_TREE_DELAY_BUFFER := BUFx2_ASAP7_75t_L
+SCAN_TREE_HOLD_TARGET := 20
+SCAN_TREE_DELAY_LIMIT := 16
 
 # GLOBAL ROUTE
 GRT_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
@@ -46,6 +54,7 @@ VIEW_CORNERS := slow typical fast
 
 export CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER
 export HOLD_MARGIN SLVT_LIMIT
+export SCAN_TREE_LEVELS SCAN_TREE_DELAY_BUFFER SCAN_TREE_HOLD_TARGET SCAN_TREE_DELAY_LIMIT
 export CLOCK_GATE_CELL GATE_MAX_SINKS GATE_DIAMETER SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT CLOCK_DELAY_BUFFER CLOCK_ALIGN_TOLERANCE SRAM_CLOCK_LEAD PORT_SKEW_LIMIT
 export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS VIEW_DIR
 
@@ -64,8 +73,8 @@ views: $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP
   $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
 
 # 4 CLOCK TREE
-$(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_3_place.odb flow/cts.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/3_3_place.odb flow/cts.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_GATE_CELL) $(GATE_MAX_SINKS) $(GATE_DIAMETER) $(SETUP_REPAIR_ITERATIONS) $(CLOCK_DELAY_BUFFER) $(CLOCK_ALIGN_TOLERANCE) $(SRAM_CLOCK_LEAD))
+$(BUILD_DIR)/4_1_cts.stamp: $(BUILD_DIR)/3_3_place.odb flow/cts.tcl flow/scan_enable_tree.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/3_3_place.odb flow/cts.tcl flow/scan_enable_tree.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(SCAN_TREE_LEVELS) $(SCAN_TREE_DELAY_BUFFER) $(SCAN_TREE_HOLD_TARGET) $(SCAN_TREE_DELAY_LIMIT) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CLOCK_GATE_CELL) $(GATE_MAX_SINKS) $(GATE_DIAMETER) $(SETUP_REPAIR_ITERATIONS) $(CLOCK_DELAY_BUFFER) $(CLOCK_ALIGN_TOLERANCE) $(SRAM_CLOCK_LEAD))
 
 $(BUILD_DIR)/4_1_cts.odb: $(BUILD_DIR)/4_1_cts.stamp
 	$(call run_openroad,4_1_cts,flow/cts.tcl,$(BUILD_DIR)/3_3_place.odb)
@@ -128,8 +137,8 @@ $(REPORT_DIR)/6_final.png: $(BUILD_DIR)/6_final.gds flow/route_image.py
 
 # 7 HAND-OFF VIEWS
 # The abstract and each corner's timing model come from sessions of their own.
-$(BUILD_DIR)/7_views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC) FORCE
-	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC),$(VT_FLAVOURS) $(MACROS))
+$(BUILD_DIR)/7_views.stamp: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC) constraints/shift.sdc FORCE
+	$(call stamp,$(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef flow/views.tcl flow/corners.tcl $(FUNC_SDC) constraints/shift.sdc,$(VT_FLAVOURS) $(MACROS))
 
 $(VIEW_DIR)/$(TOP).lef: export VIEW = lef
 $(VIEW_DIR)/$(TOP).lef: $(BUILD_DIR)/7_views.stamp
@@ -152,13 +161,19 @@ $(VIEW_DIR)/$(TOP).spef: $(BUILD_DIR)/6_final.spef
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-$(VIEW_DIR)/%.sdc: constraints/%.sdc
+# Each mode's SDC is written by the timer after reading the project's, so that
+# the port budgets stand as numbers and the file needs no script of ours.
+$(VIEW_DIR)/%.sdc: export VIEW = sdc
+$(VIEW_DIR)/%.sdc: export VIEW_MODE = $*
+$(VIEW_DIR)/%.sdc: $(BUILD_DIR)/7_views.stamp constraints/%.sdc
 	@mkdir -p $(VIEW_DIR)
-	cp $< $@
+	$(call run_openroad,7_views_sdc_$*,flow/views.tcl,$(BUILD_DIR)/6_final.odb)
 
 # SIGN-OFF
 # signoff/gmm.toml names the files under build/gmm, so a run from another
 # BUILD_DIR would judge files that this make did not build.
+# SIGNOFF_FLAGS passes options such as --record, --release or -j to the run.
+SIGNOFF_FLAGS ?=
 signoff_run: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(NETLIST)
 	@test "$(BUILD_DIR)" = build/$(DESIGN_NAME) || { echo "signoff_run: BUILD_DIR must be build/$(DESIGN_NAME)"; exit 1; }
-	signoff run signoff/gmm.toml
+	signoff run signoff/gmm.toml $(SIGNOFF_FLAGS)

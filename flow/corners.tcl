@@ -38,3 +38,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on
 # M4 to M7 with M5 (19 ohm/um) as its typical layer.
 set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+
+# SCAN PINS IN THE STAGES
+# The stages time functional mode with both scan pins free, so that hold
+# repair also sees the shift paths. scan_mode holds one value in each sign-off
+# mode, so its paths are cut. scan_en is timed from its port in sign-off's
+# shift mode, at the 10 ns shift clock with no exception, where its 2 ns
+# input delay leaves about 8 ns for a tree of well under one, so the stages
+# cut only its setup, which the 1 ns functional clock would otherwise judge. Its hold here is the same check as
+# in shift mode: both clocks rise at time zero in both modes, and the port's
+# earliest change is the mean clock arrival in both SDCs.
+proc cut_scan_pins {} {
+  set_false_path -from [get_ports scan_mode]
+  set_false_path -setup -from [get_ports scan_en]
+}

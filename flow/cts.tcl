@@ -119,9 +119,7 @@ estimate_parasitics -placement
 # once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-# scan_en and scan_mode hold one value in each sign-off mode, which never
-# times a path from them, so those paths are cut here while both stay free.
-set_false_path -from [get_ports {scan_en scan_mode}]
+cut_scan_pins
 
 # Puts COUNT buffers of MASTER in a chain ahead of LOADS, input pins on one
 # net, at X Y. Returns the chain's first input pin.
@@ -367,12 +365,21 @@ delay_early "port registers" port_offsets
 # moved it, so it is read again. A stale mean gave every input port path a
 # false hold miss of about 70 ps.
 read_sdc $::env(FUNC_SDC)
-set_false_path -from [get_ports {scan_en scan_mode}]
+cut_scan_pins
 report_stage 4_1_cts_tree
+
+# SCAN ENABLE TREE
+# Built once the gate copies stand, since each copy takes its own SE pin.
+# repair_design below then buffers the tree's top nets, which span the die,
+# and the delay at its root is set after that.
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+build_scan_enable_tree
+detailed_placement
+estimate_parasitics -placement
 
 # SETUP REPAIR
 # The enables now reach several gate copies each, so their nets are buffered
-# first. Setup is repaired in functional mode. With scan_en free, its 18,000 loads
+# first. Setup is repaired in functional mode. With scan_en free, its 21,000 loads
 # would be timed at the functional clock, which shift mode never asks.
 # Clock reconvergence pessimism removal is off meanwhile, which makes repair
 # on this tree about fifty times faster and pessimistic by the derate on the
@@ -380,6 +387,7 @@ report_stage 4_1_cts_tree
 repair_design
 detailed_placement
 estimate_parasitics -placement
+delay_scan_enable_root $::env(SCAN_TREE_DELAY_LIMIT)
 set scan_pins [get_ports {scan_en scan_mode}]
 set_case_analysis 0 $scan_pins
 set sta_crpr_enabled 0

@@ -18,9 +18,7 @@ foreach corner [sta::scenes] {
 
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-# scan_en and scan_mode hold one value in each sign-off mode, which never
-# times a path from them, so those paths are cut here while both stay free.
-set_false_path -from [get_ports {scan_en scan_mode}]
+cut_scan_pins
 report_stage 5_3_eco_before
 
 # CELLS AND PINS BEFORE REPAIR

@@ -60,7 +60,5 @@ foreach corner [sta::scenes] {
 # TIMING
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-# scan_en and scan_mode hold one value in each sign-off mode, which never
-# times a path from them, so those paths are cut here while both stay free.
-set_false_path -from [get_ports {scan_en scan_mode}]
+cut_scan_pins
 report_stage 6_final

@@ -110,8 +110,21 @@ source $platform_dir/openRoad/make_tracks.tcl
 # OpenROAD builds an L die's rows and grid but still spreads cells over the
 # bounding box in global placement, so the die is the bounding box and rows
 # end short of the notch.
-set row_end_x [expr {$notch_x - $margin}]
-set row_end_y [expr {$notch_y - $margin}]
+#
+# The rows end NOTCH_KEEPOUT um short of the notch's two inner edges, rounded
+# up to whole sites and rows, and the notch's placement blockage covers that
+# strip too. In run route-3 the router left one M4 wire end within the wide
+# metal spacing (72 nm) of the notch's routing obstruction. Its net's loads
+# sat at the row ends 2.3 um from the notch's west edge and its driver below
+# the notch, so the wire ran up along the edge. With no cell pin near the
+# edge, fewer connections run there. check_floorplan holds the strip.
+set keepout_x [expr {int(ceil([dbu $::env(NOTCH_KEEPOUT)] / double([$site getWidth]))) * [$site getWidth]}]
+set keepout_y [expr {int(ceil([dbu $::env(NOTCH_KEEPOUT)] / double([$site getHeight]))) * [$site getHeight]}]
+if {$keepout_x < $margin || $keepout_y < $margin} {
+  error "floorplan: NOTCH_KEEPOUT = $::env(NOTCH_KEEPOUT) um is narrower than the row margin of [um $margin] um"
+}
+set row_end_x [expr {$notch_x - $keepout_x}]
+set row_end_y [expr {$notch_y - $keepout_y}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMax] <= $row_end_y || [$box xMax] <= $row_end_x} {

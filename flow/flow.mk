@@ -24,6 +24,8 @@ FP_ASPECT := 1.6129
 FP_WIDTH := 212.652
 FP_HEIGHT := 343.440
 MACRO_HALO := 2.0
+# A placement keep-out along the notch's inner edges, in um from the edge.
+NOTCH_KEEPOUT := 3.0
 
 # SCAN
 SCAN_SWAP_SCRIPT ?= flow/scan_swap.tcl
@@ -40,7 +42,7 @@ MIN_ROUTING_LAYER := M2
 MAX_ROUTING_LAYER := M7
 
 export DESIGN_NAME TOP BUILD_DIR REPORT_DIR PLATFORM_DIR MACROS VT_FLAVOURS NETLIST FUNC_SDC
-export FP_UTILIZATION FP_ASPECT FP_WIDTH FP_HEIGHT MACRO_HALO
+export FP_UTILIZATION FP_ASPECT FP_WIDTH FP_HEIGHT MACRO_HALO NOTCH_KEEPOUT
 export PLACE_DENSITY SCAN_PINS_FREE MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 # CONTENT STAMPS
@@ -85,7 +87,7 @@ $(NETLIST): $(BUILD_DIR)/1_synth.stamp
 
 # 2 FLOORPLAN, SCAN FLOPS AND POWER GRID
 $(BUILD_DIR)/2_1_floorplan.stamp: $(NETLIST) flow/floorplan.tcl FORCE
-	$(call stamp,$(NETLIST) flow/floorplan.tcl,$(PLATFORM_DIR) $(MACROS) $(FP_UTILIZATION) $(FP_ASPECT) $(FP_WIDTH) $(FP_HEIGHT) $(MACRO_HALO))
+	$(call stamp,$(NETLIST) flow/floorplan.tcl,$(PLATFORM_DIR) $(MACROS) $(FP_UTILIZATION) $(FP_ASPECT) $(FP_WIDTH) $(FP_HEIGHT) $(MACRO_HALO) $(NOTCH_KEEPOUT))
 
 $(BUILD_DIR)/2_1_floorplan.odb: $(BUILD_DIR)/2_1_floorplan.stamp
 	$(call run_openroad,2_1_floorplan,flow/floorplan.tcl)

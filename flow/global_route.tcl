@@ -16,9 +16,7 @@ foreach {layer adjustment} $::env(GRT_ADJUSTMENTS) {
 # routing. Without it the tree is routed as signal nets, off the clock layers.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
-# scan_en and scan_mode hold one value in each sign-off mode, which never
-# times a path from them, so those paths are cut here while both stay free.
-set_false_path -from [get_ports {scan_en scan_mode}]
+cut_scan_pins
 
 # GLOBAL ROUTE
 # Without -allow_congestion the router stops on any overflow that is left.

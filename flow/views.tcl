@@ -54,6 +54,17 @@ if {$::env(VIEW) eq "lef"} {
   puts -nonewline $channel [join $text \n]
   close $channel
   puts "views: $cut layers of $lef_file cut back to the L"
+} elseif {$::env(VIEW) eq "sdc"} {
+  # MODE CONSTRAINTS
+  # Read on the final tree at the slow corner, whose clock arrivals the port
+  # budgets count from, and written back with every value resolved.
+  set ::env(CORNERS) slow
+  source [file join [file dirname [info script]] corners.tcl]
+  read_spef [file rootname $::env(INPUT_DB)].spef
+  set ::env(SCAN_PINS_FREE) 0
+  set ::clock_tree_built 1
+  read_sdc constraints/$::env(VIEW_MODE).sdc
+  write_sdc -no_timestamp -digits 2 $view_dir/$::env(VIEW_MODE).sdc
 } else {
   # TIMING MODEL
   # One corner a session, since with several loaded the fast model takes the

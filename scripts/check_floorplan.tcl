@@ -30,6 +30,7 @@ proc overlaps {box x0 y0 x1 y1} {
 set utilization_target 0.52
 set utilization_tolerance 0.01
 set utilization_placed_max 0.65
+set notch_keepout_target 3.0
 set chain_limit 12
 set top_signal_layer M7
 set slvt_limit 0.35
@@ -145,6 +146,40 @@ foreach layer_name {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
 }
 verdict notch $problems [format "(%.3f, %.3f) to (%.3f, %.3f) um holds %d instances and %d of %d strap and via shapes of special nets, blocked on M1 to M9" \
   [um $notch_x] [um $notch_y] [um $width] [um $height] $notch_insts $notch_straps $special_shapes]
+
+# NOTCH KEEP-OUT
+# Two strips run along the notch's inner edges, found from the notch: the west
+# one from (notch_x - K, notch_y - K) to (notch_x, H), the south one from
+# (notch_x - K, notch_y - K) to (W, notch_y). Each lies wholly inside one hard
+# placement blockage, and no instance overlaps it.
+set keepout [dbu $notch_keepout_target]
+set strips [list \
+  west [list [expr {$notch_x - $keepout}] [expr {$notch_y - $keepout}] $notch_x $height] \
+  south [list [expr {$notch_x - $keepout}] [expr {$notch_y - $keepout}] $width $notch_y]]
+set problems {}
+if {![info exists ::env(NOTCH_KEEPOUT)] || $::env(NOTCH_KEEPOUT) != $notch_keepout_target} {
+  lappend problems "the flow keeps cells [expr {[info exists ::env(NOTCH_KEEPOUT)] ? $::env(NOTCH_KEEPOUT) : {no}}] um from the notch, the target is $notch_keepout_target um"
+}
+foreach {edge strip} $strips {
+  lassign $strip x0 y0 x1 y1
+  set covered 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft] && [$blockage getMaxDensity] in {0 0.0 100 100.0} && [$box xMin] <= $x0 && [$box yMin] <= $y0 \
+        && [$box xMax] >= $x1 && [$box yMax] >= $y1} {
+      set covered 1
+    }
+  }
+  if {!$covered} {
+    lappend problems [format "no hard placement blockage covers the %s keep-out (%.3f, %.3f) to (%.3f, %.3f)" $edge [um $x0] [um $y0] [um $x1] [um $y1]]
+  }
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $x0 $y0 $x1 $y1] && ![overlaps [$inst getBBox] $notch_x $notch_y $width $height]} {
+      lappend problems "instance [$inst getName] ([[$inst getMaster] getName]) is in the $edge keep-out"
+    }
+  }
+}
+verdict notch_keep_out $problems [format "strips %.1f um wide along the notch's west and south inner edges are blocked and hold no instance" $notch_keepout_target]
 
 # MACROS
 # Orientations without a 90 degree turn, and a keep-out of MACRO_HALO on every

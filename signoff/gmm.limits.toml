@@ -74,3 +74,7 @@ load_ff = 4
 [[goal]]
 figure = "bench_lane_cycles_per_gaussian_x1000"
 max = 40000
+
+[[goal]]
+figure = "die_area_um2"
+max = 73033.3

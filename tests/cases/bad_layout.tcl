@@ -35,8 +35,32 @@ set macro_box [[lindex $macros 0] getBBox]
 lassign [$halo_cell getLocation] home_x home_y
 $halo_cell setLocation [expr {[$macro_box xMax] + [dbu 0.5]}] [expr {[$macro_box yMin] + [dbu 10]}]
 puts "case keep_out: [$halo_cell getName] 0.5 um east of [[lindex $macros 0] getName]"
+
+# NOTCH KEEP-OUT
+# The blockage over the notch and the strips along its inner edges goes, and
+# a second inverter moves 2 um west of the notch's west edge, 20 um above its
+# corner, into the west strip.
+set removed 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {[$box xMax] == [$die xMax] && [$box yMax] == [$die yMax] && [$box xMin] < $notch_x} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+set strip_cell ""
+foreach inst $logic {
+  if {$inst ne $halo_cell && [string match INV* [[$inst getMaster] getName]]} {
+    set strip_cell $inst
+    break
+  }
+}
+lassign [$strip_cell getLocation] strip_home_x strip_home_y
+$strip_cell setLocation [expr {$notch_x - [dbu 2.0]}] [expr {$notch_y + [dbu 20.0]}]
+puts "case notch_keep_out: $removed notch blockages removed, [$strip_cell getName] in the west strip"
 write_db $out/bad_keep_out.odb
 $halo_cell setLocation $home_x $home_y
+$strip_cell setLocation $strip_home_x $strip_home_y
 
 # CELL IN THE NOTCH
 set notch_cell [lindex $logic 100]

@@ -66,6 +66,7 @@ run "$dir/bad_layout.log" env CASE_DB="$db" CASE_DIR="$dir" \
 grep "^case" "$dir/bad_layout.log"
 notch_cell=$(sed -n 's/^case notch: \([^ ]*\) .*/\1/p' "$dir/bad_layout.log")
 halo_cell=$(sed -n 's/^case keep_out: \([^ ]*\) .*/\1/p' "$dir/bad_layout.log")
+strip_cell=$(sed -n 's/^case notch_keep_out: .* removed, \([^ ]*\) in the west strip/\1/p' "$dir/bad_layout.log")
 
 run "$dir/floorplan_layout.log" floorplan CHECK_DB="$dir/bad_layout.odb" CHECK_ROUTED=1 FP_UTILIZATION=0.55
 expect utilization "$dir/floorplan_layout.log" "FP_UTILIZATION = 0.55"
@@ -82,6 +83,8 @@ expect scan_chains "$dir/floorplan_layout.log" "forks or breaks after"
 # checks their figures.
 run "$dir/floorplan_keep_out.log" floorplan CHECK_DB="$dir/bad_keep_out.odb" CHECK_ROUTED=1
 expect keep_out "$dir/floorplan_keep_out.log" "$halo_cell is within 2.0 um of"
+expect notch_keep_out "$dir/floorplan_keep_out.log" "no hard placement blockage covers the west keep-out" \
+  "no hard placement blockage covers the south keep-out" "instance $strip_cell ("
 expect signal_layers "$dir/floorplan_keep_out.log" "so no shape can be judged"
 expect notch_wiring "$dir/floorplan_keep_out.log" "so no shape can be judged"
 
