@@ -130,11 +130,11 @@ A record of each run that decided something is beside this table.
      - ``route-3.rst``
    * - route-4
      - ``a49a799``, flow ``92b0ce5``, from route-3's 5_2_route
-     - 5_3_eco; its route stopped
-     - +5.0 on the ECO's estimates (5 ps margin)
+     - 6_final and GDS (ECO and a full route from its guides)
+     - +5.0 on the ECO's estimates (5 ps margin), +12.5 routed again (finish report)
      - 0
-     - +6.0 on the ECO's estimates (6 ps margin)
+     - +5.8 (FF) routed again, all but the paths from ``scan_en`` (finish report)
      - not read
-     - not run
+     - 1 (router, the same wire end at the notch)
      - 2,479 cells changed or added
-     - ``route-3.rst``
+     - ``route-4.rst``
