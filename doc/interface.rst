@@ -500,23 +500,104 @@ A release therefore takes effect at the fifth rising edge of the domain's clock 
 Where requests meet
 -------------------
 
-.. list-table::
+The tables give the outcome wherever two requests can meet on one address or resource, grouped by where they meet.
+Where a row says that the order is free, any order is correct and a testbench must accept every one.
+
+.. list-table:: Score cache
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a lookup and a fill on the same cache SRAM in one cycle
+     - the fill is written and the lookup waits, for as long as a fill for that cache is offered, so a lookup sees every fill written before it.  A lookup and a fill on different caches go in the same cycle.
+   * - a lookup or a fill and the forced scrub on one cache (once in every 256 cycles)
+     - the scrub goes first, one cycle for its read, which takes both caches, and one cycle for its write, which takes only a cache whose entry is stale.  The lookup or fill waits.
+   * - the scrubber outside its forced turn
+     - it reads only in a cycle in which no lookup or fill is offered to either cache, and writes only in a cycle in which none is offered to its cache
+   * - a fill to the address being scrubbed, between the scrub read and its write
+     - the invalidating write to that cache is cancelled and the fill stands
+   * - anything during the sweep after a core reset
+     - the sweep holds both caches for 2,048 cycles, and no lookup, fill or scrub is made
+   * - two senones of one stream whose IDs agree in bits ``[9:0]``
+     - they share one cache entry, and each fill replaces the other.  A repeat of the replaced senone misses, so it is merged if the senone is still in flight and otherwise fetched and scored again, with the same score unless a read error hits one of the fetches.
+   * - the same senone ID in two streams
+     - two independent requests with separate tracker entries and cache entries
+
+.. list-table:: Tracker and completion
    :header-rows: 1
 
    * - case
      - outcome
    * - the same senone requested twice in one frame while the first is in flight
-     - the second is merged into the in-flight senone, and both get the same score in separate beats, in either order
+     - the second is merged into the in-flight senone, also when it is checked in the cycle right after the first took its entry, and both get the same score in separate beats, in either order
    * - a merge in the same cycle as the senone's completion, or after the completion while its scores are still being sent
-     - the merged request is answered with the completed score.  The tracker entry is freed only when its score has been in the cache for three cycles (or it completed with an error, which is not cached), every request it holds has its score queued, and no merge into it arrives in that cycle.
-   * - a request that read the cache before a fill, then waited at the head of the lookup pipeline until the entry was freed
-     - it misses and takes a new entry, so the senone is fetched and scored a second time in the frame.  Both scores are equal unless a read error hit one of the fetches.  CACHE_MISSES counts both.
-   * - a lookup and a fill on the same cache SRAM in one cycle
-     - the fill goes first and the lookup waits one cycle, so a lookup sees every fill written before it
-   * - the same senone ID in two streams
-     - two independent requests with separate tracker entries and cache entries
+     - the merged request is answered with the completed score, because the count of scores an entry owes is live.  The entry is freed only when its score has been in the cache for three cycles (or it completed with an error, which is not cached), every request it holds has its score queued, and no lookup in the check stage matches it in that cycle.
+   * - a merge into an entry in the cycle in which its last owed score leaves
+     - the entry owes one score again and is replayed again in its next turn
+   * - a request for a senone whose entry already owes 255 scores
+     - the request merges into another live entry of the senone that owes fewer, or takes a new entry, so the senone may be fetched and scored twice in the frame, with the same score unless a read error hits one of the fetches
+   * - a request that waits before its cache read (for a free tracker entry, three free score FIFO places or the cache port) while its senone completes and its entry is freed
+     - it reads the cache after the wait and hits.  It misses only when no fill was written (a read error) or the fill was replaced by another senone, and then it takes a new entry and the senone is fetched and scored a second time in the frame, which CACHE_MISSES counts.  A request that has read the cache never waits, and it still finds its senone's entry live, since an entry is freed at the earliest four cycles after its fill is written.
+   * - a completion from the lanes and a completion of a senone with no selected Gaussian or a header error in one cycle
+     - the lanes' completion goes first, since it has no ready.  The other waits for a cycle with no completion from the lanes, none in the completion register and at most one fill queued.
+   * - a cache hit and a replayed score for the score FIFO in one cycle
+     - the hit goes first and the replay waits.  A lookup starts only when three places are free, so a hit never waits.
+   * - replays owed by several entries
+     - the entries take turns round-robin, one entry's replays leave one a cycle, and moving to the next entry takes one cycle without a replay
+   * - several free entries, several entries to free, several entries waiting for a header
+     - a new request takes the lowest free entry, at most one entry is freed in a cycle (the lowest), and header requests and header reads go round-robin over the entries
+   * - scores of different IDs
+     - the order is free, across and within streams
+
+.. list-table:: Header buffer
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - a header beat from R and a read by the Gaussian issue on the header buffer in one cycle
+     - the beat is written and the read waits, since header beats have no ready
+
+.. list-table:: Parameter buffers
+   :header-rows: 1
+
+   * - case
+     - outcome
    * - two lanes and an R write on one parameter buffer in one cycle
-     - the lanes go first, in a fixed rotating order, and the R write waits in its landing FIFO.  Lane progress never depends on R writes, and R beats are back-pressured only when a landing FIFO is full.
+     - one lane reads, the other waits, and the R write waits in its landing FIFO.  The lanes of a half win the port in rotating order, starting after the last lane granted, and the write takes any cycle in which no lane asks.  The two members of a pair take a beat's halves from the landing FIFO on their own, possibly in different cycles, and the beat leaves once both are written.
+   * - an R beat while a landing FIFO is nearly full
+     - ``m_axi_rready`` is a register and falls when a landing FIFO, counting the beat just taken, would be full, so no beat is lost.  During a codebook load it also stays low for two cycles after each beat.
+   * - a lane read and an R write on the same slot
+     - they never meet.  A Gaussian is dispatched only once all three beats of its slot are written, and the slot is allocated again only after its lane has read the last word.
+   * - records that complete out of request order
+     - Gaussians are dispatched in request order, one a cycle, and the oldest waits for its slot even when later ones are complete
+   * - a coarse pass and Gaussian dispatch
+     - dispatch stops from the acceptance of the coarse request until its result, and the lanes finish their Gaussians before the pass starts.  Coarse requests of several streams go lowest stream first.
+
+.. list-table:: Read master
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - codebook bursts and header or Gaussian requests
+     - the five codebook bursts of a START go ahead of both
+   * - a header request and a Gaussian request both waiting
+     - they take turns, and after a core reset a header goes first
+   * - a request while 64 bursts are outstanding, or while ARVALID waits for ARREADY
+     - no burst is issued, and header and Gaussian requests wait, two of each in their queues and the rest in the scheduler
+   * - R beats of different bursts
+     - each beat belongs to the oldest outstanding burst, since every read of one reset generation carries the same ARID and so returns in issue order
+   * - an R beat with an error response, or with RLAST out of place
+     - the senone it belongs to gets score ``-524288`` with bit 49 set, READ_ERROR is raised, and the result is not written to the cache.  Beats are counted by ARLEN, not by RLAST.  A codebook beat with an error is written all the same and only raises READ_ERROR.
+   * - an R beat with an ``m_axi_rid`` that is not the current generation
+     - taken and dropped
+   * - an R beat during the sweep after a core reset
+     - taken and dropped, and no read is issued
+
+.. list-table:: Ports and registers
+   :header-rows: 1
+
+   * - case
+     - outcome
    * - a START written while the core is in reset
      - held pending and carried out after the sweep
    * - an AXI4-Lite read and write in the same cycle
@@ -525,7 +606,3 @@ Where requests meet
      - the read returns the bit as it was, and the new event stays set
    * - a beat offered against a clear ready bit
      - taken in turn, discarded, sticky protocol event set
-   * - an R beat with an error response
-     - the senone it belongs to gets score ``-524288`` with bit 49 set, READ_ERROR is raised, and the result is not written to the cache
-   * - an R beat with an ``m_axi_rid`` that is not the current generation
-     - taken and dropped
