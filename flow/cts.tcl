@@ -107,6 +107,29 @@ clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUF
   -repair_clock_nets -dont_use_dummy_load
 report_cts -out_file $::env(REPORT_DIR)/4_1_cts_builder.rpt
 
+# OPEN CLOCK PINS
+# In run route-5 the builder's latency balancing left one gate copy's clock
+# pin without a net (CTS-0179 on its two registers), and only the gate-level
+# bench of sign-off found it. The stage stops on any clock pin left open.
+proc check_clock_pins {with_macros} {
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {!$with_macros && [[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin {CLK clk} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+        lappend open_pins [$inst getName]/$pin
+      }
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    error "cts: [llength $open_pins] clock pins have no net: [lrange $open_pins 0 9]"
+  }
+}
+check_clock_pins 0
+
 # LEGALIZATION
 # The tree builder moves clock gates towards their registers, sometimes over
 # an SRAM or into the full port column, so the legalizer may move a cell
@@ -393,5 +416,6 @@ set_case_analysis 0 $scan_pins
 set sta_crpr_enabled 0
 repair_timing -setup -repair_tns 100 -max_iterations $::env(SETUP_REPAIR_ITERATIONS) -verbose
 set sta_crpr_enabled 1
+check_clock_pins 1
 write_db $::env(OUTPUT_DB)
 report_stage 4_1_cts
