@@ -48,6 +48,12 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, asserted at once and released through reset_sync"
 
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "lite_rst_n"]
+modes = ["shift"]
+reason = "scan_mode takes each reset past its synchroniser into the two timed stages of reset_sync, bounded by set_max_delay in shift.sdc, and the tester holds both resets steady while it shifts and captures"
+
 [[allow]]
 what = "constant_output"
 names = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]", "m_axi_araddr[5]",
