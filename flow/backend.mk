@@ -173,7 +173,10 @@ $(VIEW_DIR)/%.sdc: $(BUILD_DIR)/7_views.stamp constraints/%.sdc
 # signoff/gmm.toml names the files under build/gmm, so a run from another
 # BUILD_DIR would judge files that this make did not build.
 # SIGNOFF_FLAGS passes options such as --record, --release or -j to the run.
+# The flow exports SCAN_PINS_FREE=1, which the functional SDC reads, so it is
+# taken out of the run's environment. Run route-5's sign-off inherited it and
+# timed scan_en in functional mode at 1 GHz (-187.8 ps on 13,638 endpoints).
 SIGNOFF_FLAGS ?=
 signoff_run: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(NETLIST)
 	@test "$(BUILD_DIR)" = build/$(DESIGN_NAME) || { echo "signoff_run: BUILD_DIR must be build/$(DESIGN_NAME)"; exit 1; }
-	signoff run signoff/gmm.toml $(SIGNOFF_FLAGS)
+	env -u SCAN_PINS_FREE signoff run signoff/gmm.toml $(SIGNOFF_FLAGS)
