@@ -55,7 +55,9 @@ The kit's extraction rules have one corner, so one SPEF serves SS, TT and FF.
 In run route-3 the wire capacitance read 149.1 pF at all three corners.
 
 The timer writes each mode's SDC (``flow/views.tcl`` with ``VIEW=sdc``) after reading the project's constraints on the final clock tree at the slow corner.
-Every value is resolved in the written file, including the port budgets, which stand as numbers against the register clock pin nearest the mean arrival (``-reference_pin``), so the file needs no script of ours and reads in any standard STA tool together with the netlist.
+Every value is resolved in the written file, including the port budgets, which stand as numbers against the register clock pin nearest the mean arrival (``-reference_pin``), so the file needs no script of ours and reads in any standard STA tool together with the netlist and SPEF.
+The reference pins lie inside the block, so this file serves timing of the block itself and not the Liberty views.
+Its values are in ps and fF, the units of the ASAP7 libraries, and it sets no units of its own.
 This holds from commit ``4f488d3`` on.
 The SDC files in run route-3's views were written before it and still source the sign-off script.
 

@@ -138,3 +138,13 @@ A record of each run that decided something is beside this table.
      - 1 (router, the same wire end at the notch)
      - 2,479 cells changed or added
      - ``route-4.rst``
+   * - route-5
+     - ``a49a799``, flow ``4f488d3``, one ``make signoff`` from an empty build folder
+     - 6_final, GDS, views, whole sign-off run (SIGNOFF FAIL, open gate clock pin)
+     - -0.8 at global route, -10.0 on the finish report
+     - -0.8, -10.0
+     - +3.9 (FF) on the finish report
+     - 0 (25.44%)
+     - 0 (router, both detailed routes)
+     - 109,535 cells, 16,292 um2 (sign-off)
+     - ``route-5.rst``

@@ -3,16 +3,15 @@ gmm,bench_cycles_per_gaussian_x1000,5000
 gmm,bench_lane_cycles_per_gaussian_x1000,40000
 gmm,bench_lanes,8
 gmm,bench_run_lane_cycles_per_gaussian_x1000,41923
-gmm,cell_area_um2,16021.6
+gmm,cell_area_um2,16292.3
 gmm,core_area_um2,71836.7
 gmm,die_area_um2,73033.2
-gmm,excepted_endpoints,28
-gmm,exceptions,12
-gmm,hold_slack_ns,-0.003767
+gmm,excepted_endpoints,32
+gmm,exceptions,9
+gmm,hold_slack_ns,0.003916
 gmm,max_delays_ns,3
 gmm,period_ns,1
-gmm,power_mw,86.2338
-gmm,setup_slack_ns,-0.007459
+gmm,setup_slack_ns,-0.187839
 gmm,synth_cells,99235
-gmm,timed_endpoints,82242
-gmm,wire_length_um,871808
+gmm,timed_endpoints,124762
+gmm,wire_length_um,885874

@@ -7,57 +7,68 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 <img src="runs/route.png" width="300" alt="routed design: L outline, score caches in the west leg, parameter buffers along the south edge">
 
-The picture is the GDS of run route-3 (RTL of commit `a49a799`, flow of commit `700c7ef`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
+The picture is the GDS of run route-5 (RTL of commit `a49a799`, flow of commit `4f488d3`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline that 52% utilization of the L gives on the frozen netlist, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
-Run route-3 rebuilt everything from an empty build folder through synthesis, scan, placement, the clock tree, routing, the ECO stage, fill and GDS, and a whole `signoff run signoff/gmm.toml --record` judged it (`runs/route-3.rst`).
-That run ended SIGNOFF FAIL: 25 checks passed, slack and electrical were open on the pending list, and routing failed on one router violation that the list did not yet name. That violation, an M4 wire end of one net within spacing of the notch's routing obstruction, is now listed too, and a second whole run on the same database then ended SIGNOFF OPEN: 25 passed; open: routing, slack, electrical.
-The ECO stage has since been given margins for the change that routing the whole design again brings. Its repair with those margins ran on route-3's detailed route (run route-4), and its full route was stopped to give the machine to the sign-off run, so it is not yet judged.
+**Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
+
+Three runs decide the present state.
+- Run route-3 (RTL `a49a799`, flow `700c7ef`) rebuilt everything from an empty build folder, and its second whole sign-off run ended SIGNOFF OPEN: 25 checks passed, and routing (one wire end at the notch), slack (setup -7.5 ps, hold -3.8 ps at FF) and electrical (21 scan-enable pins over the slew limit) were open (`runs/route-3.rst`).
+- Run route-4 repaired route-3's detailed route with margins and routed it again in full. Its finish report met setup (+12.5 ps) and hold (+5.8 ps), and its worst scan-enable slew was 310 ps, under the 320 ps limit. Its placement kept the wire end at the notch, and the sign-off command was not run on it (`runs/route-4.rst`).
+- Run route-5 (flow `4f488d3`) is one `make signoff THREADS=12` on a clean clone with an empty build folder, with a keep-out along the notch's inner edges and a planned scan-enable tree timed in shift mode. Both detailed routes ended with 0 violations, and the worst scan-enable slew fell to 104 ps. Its whole sign-off run ended SIGNOFF FAIL: the clock tree builder had left one clock gate copy's clock pin without a net, so two registers never clock and the gate-level bench, equivalence, structure and crossings checks fail on the final netlist. Setup missed by 10.0 ps on one endpoint (`runs/route-5.rst`). The tree stage now stops on an open clock pin, and a new run from that stage is needed.
 
 ## Targets and measured figures
 
-Figures come from the commit or run named in each row, on the full design at `LANES = 8`. Route-3 is the RTL of `a49a799` with the flow of `700c7ef`.
+Figures come from run route-5, one `make signoff` on a clean clone of commit `4f488d3` with an empty build folder (`runs/route-5.rst`), and from run route-3's second whole sign-off run (RTL `a49a799`, flow `700c7ef`, `runs/route-3.rst`), both on the full design at `LANES = 8`.
 
-| target | limit | measured | source |
+| target | limit | route-5 (one `make signoff`) | route-3 (whole sign-off, OPEN) |
 |---|---|---|---|
-| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole run 41,923) | `signoff` bench, route-3 |
-| cache-hit latency, ID taken to score valid | at most 7 cycles | 5 cycles, worst over the timing run | `scripts/check_bench.py` on the bench logs of route-3's sign-off run |
-| bench runs on the RTL | all pass | 11 of 11 items | `signoff` bench, route-3 |
-| bench on the synthesized and final netlists | all pass | 14 of 14 items | `signoff` gatesim, route-3 |
-| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | `signoff` coverage, route-3 |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), and 19 of 20 (95%) | `signoff` mutants, route-3 |
-| equivalence, RTL to synthesis to final netlist | proved | 18,790 of 18,790 registers, 173 of 173 outputs | `signoff` equiv and rtl, route-3 |
-| cells | about 50,000 | 99,235 synthesized (92,273 without buffers and ties) | `signoff` size, route-3 |
-| utilization of the L at start | 52% | 51.9% at the floorplan, 55.4% placed, 57.5% routed | floorplan report and `check_floorplan`, route-3 |
-| core clock, setup at SS with extracted parasitics | met | -7.5 ps on 3 of 40,959 endpoints | `signoff` slack, route-3 |
-| hold at SS, TT and FF, both modes | met | -3.8 ps at FF on 2 scan inputs; met at SS and TT | `signoff` slack, route-3 |
-| slew, capacitance | Liberty's limits | 21 scan-enable pins over 320 ps at SS (worst 391.0 ps), 26 at FF | `signoff` electrical, route-3 |
-| clock-pin slew | at most 60 ps at TT | 42.1 ps | `signoff` clocks, route-3 |
-| port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | 20.9 ps and 20.7 ps at SS, 0 of 831 over | `signoff` clocks, route-3 |
-| constraints, exceptions, crossings | clean | pass (12 exceptions, each with its reason) | `signoff` sdc, constrained, exceptions, crossings, route-3 |
-| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops; shift simulation passes on all 12 of the final netlist | `make scan_shift_final`, route-3 |
-| four-state run | no control output unknown after reset | passes, 3,020 cycles | `make fourstate`, commit `a49a799` |
-| SLVT share | at most 35% of cells | 332 of 105,804 cells (0.3%) | `check_floorplan` on route-3's final database |
-| signal layers | M1 to M7 | highest layer used M7, no wiring in the notch | `check_floorplan` on route-3's final database |
-| static IR drop | at most 3% per rail | 1.38% (VDD), 1.23% (VSS), ideal supplies on the M9 pins | `signoff` ir, route-3 |
-| routing | clean | 1 M4 spacing violation against the notch obstruction | `signoff` routing, route-3 |
-| DRC and LVS | clean | both pass; the deck ran on 154 of 770 windows, as the command draws them | `signoff` drc and lvs, route-3 |
-| power, workload at TT | reported | 86.2 mW | `signoff` power, route-3 |
+| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 | 40,000 (whole run 41,923) |
+| bench runs on the RTL | all pass | 11 of 11 items | 11 of 11 items |
+| bench on the synthesized and final netlists | all pass | 8 of 14 items: 6 runs fail on the final netlist (open gate clock pin) | 14 of 14 items |
+| line and branch coverage | 90% each | 3 of 3 items pass | 99.6% and 99.1%, no exclusions |
+| mutants caught | 85% of all, 70% in control | 2 of 2 items pass | 27 of 30 (90%), and 19 of 20 (95%) |
+| equivalence, synthesis to final netlist, and RTL to final netlist | proved | fail: 2 registers without a clock; RTL compare also 48 registers and 4 outputs | 18,790 of 18,790 registers, 173 of 173 outputs |
+| cells | about 50,000 | 99,235 synthesized | 99,235 synthesized (92,273 without buffers and ties) |
+| core clock, setup at SS with extracted parasitics | met | -10.0 ps on 1 of 40,924 endpoints (a slack-only sign-off run outside make, since make's environment left the scan pins free in the whole run's functional mode) | -7.5 ps on 3 of 40,959 endpoints |
+| hold at SS, TT and FF, both modes | met | met at every corner in both modes, `scan_en` timed in shift mode (same run) | -3.8 ps at FF on 2 scan inputs |
+| slew, capacitance | Liberty's limits | pass; worst scan-enable slew 104 ps at SS | 21 scan-enable pins over 320 ps at SS (worst 391.0 ps) |
+| clock-pin slew | at most 60 ps at TT | 47.3 ps | 42.1 ps |
+| port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | pass, worst 51.5 ps over both clocks and all corners | 20.9 ps and 20.7 ps at SS |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops (`check_floorplan`); the shift simulation of the final netlist had not ended when this table was written | 12 chains of 1,565 or 1,566 flops, all shift on the final netlist |
+| four-state run | no control output unknown after reset | not run in route-5 (RTL unchanged since `a49a799`) | passes, 3,020 cycles |
+| signal layers, notch and its keep-out | M1 to M7, nothing in the notch or its 3 um strip | highest layer M7, nothing in the notch or the strip, 0.38% SLVT | M7, nothing in the notch (no keep-out then) |
+| static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | 1.38% (VDD), 1.23% (VSS) |
+| routing | clean | pass, 0 router violations, 885,874 um of wire | 1 M4 spacing violation against the notch obstruction |
+| DRC and LVS | clean | both pass | both pass |
+| power, workload at TT | reported | not measured, as for IR drop | 86.2 mW |
 
-The cell count is about twice the planned estimate.
-Most of it is flip-flops that the plan itself asks for (the 160-entry feature register file, two 128-bit word registers per lane, 64 tracker entries, 64 log-add accumulators, the landing FIFOs and the outstanding-burst queue) and their muxing.
-Six lanes, the smallest accepted count, would remove about 5,800 cells at the 2,900 cells a lane measured in the engine's trial synthesis, leaving about 93,000 (an estimate, not synthesized), and would need a different coarse-pass sequence, because a codebook word holds eight codewords. `LANES` therefore stays at 8.
+A figure of route-5's sign-off run that rests on the final netlist's function (bench, power) is affected by the two registers that never clock.
+The 12-lane bench, the unit table and the layout checks of earlier runs are in `doc/plan.rst` and `runs/`.
+
+The cell count is about twice the requirements' estimate of 50,000.
+`doc/plan.rst` gives the synthesized cells by unit: the lanes, the scheduler with its 64-entry tracker, the feature register file and the parameter buffers hold 83% of them, most of it flip-flops that the plan asks for and their muxing.
+
+The RTL supports 8, 10 and 12 lanes (`LANES` in `rtl/gmm_pkg.sv`), and the block is built at 8.
+Six lanes, the smallest count the requirements accept, are not supported, because the coarse pass scores one codeword per lane in lanes 0 to 7 and a codebook word holds eight codewords.
+With `LANES = 12` set in a copy of `gmm_pkg`, all seven bench runs pass, scoring one Gaussian every 3.33 cycles in the steady window with every lane busy (40,000 lane cycles per 1,000 Gaussians, as at 8 lanes), hits answered within 5 cycles and misses in 410 cycles.
+Coverage, mutants and layout were not run at 12 lanes, and nothing was run at 10.
+With unit boundaries kept (`scripts/unit_cells.tcl`), 12 lanes synthesize to 127,426 cells against 100,566 at 8, so `LANES` stays at 8.
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline, the flow from synthesis to GDS and the hand-off views, and one whole sign-off run on a design rebuilt from an empty build folder (route-3).
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views (each mode's SDC written by the timer), the integration notes, and two whole sign-off runs on designs rebuilt from an empty build folder (route-3 and route-5).
+Route-5 closed the routing miss (0 router violations) and the scan-enable slew miss (worst 104 ps) of route-3.
 
 Open, each in `signoff/pending` with its figure:
-- setup (-7.5 ps) and hold at FF (-3.8 ps) of route-3. The ECO stage had met hold at +2.0 ps, and routing the whole design again moved both, so the stage now repairs with margins of 5 ps (setup), 6 ps (hold) and 25% (slew);
-- 21 scan-enable pins over the slew limit in route-3, with the same cause;
-- one router violation against the notch's routing obstruction (M4, on the notch's west edge), which two detailed routes left. Keeping cells back from the notch's edges needs a new placement;
-- the cell count, 99,235 against the estimate of about 50,000;
-- the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires did not converge (`runs/route-3.rst`);
+- the open clock pin that run route-5's tree builder left (gate-level bench, equivalence, structure and crossings). The stage now stops on it, the cause inside the builder's latency balancing is not found, and the design needs a new run from the tree stage;
+- setup, -10.0 ps at SS on one endpoint of route-5 after the ECO's full route (route-3: -7.5 ps; route-4: +12.5 ps on the finish report). The ECO repairs with a 5 ps margin and then routes the whole design again, which moved this path by 15 ps;
+- power and IR drop of route-5, which the sign-off could not measure because the workload fails on the final netlist;
+Open, not in the list:
+- the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. That attempt was not diagnosed further, and a metal-only ECO needs it;
+- hold repair adds about 3,400 buffers at the tree stage and 2,400 more in the ECO, half of them on scan hops between flops on different gated leaves (`runs/route-4.rst`). Stitching the chains again after the clock gates are copied is not done yet;
+- the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
+- the release run (`signoff run --release`) and the `v1.0` tag wait for a run that signs off or for the best routed database of a finished closure;
+- `make ci` at 12 threads has not been timed;
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
@@ -81,10 +92,15 @@ The test command, which CI runs:
 | `make cts`, `groute`, `droute`, `eco`, `final`, `views` | clock tree and hold repair, global and detailed routing, the ECO repair on extracted parasitics and its detailed route, fill and GDS, and the hand-off views |
 | `make signoff` | everything to GDS and the views, the whole `signoff run`, then the project's own checks on the result |
 | `make check_cases` | plants a fault for each of the project's own checks and passes only if each one fails |
+| `yosys -c scripts/unit_cells.tcl` | synthesized cells by unit, with the flow's mapping (needs `FLOW_HOME`) |
+| `python3 scripts/pin_table.py` | the pin map of the abstract LEF, as in `doc/integration.rst` |
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
-In run route-3 the stages from synthesis to GDS took about 2 hours 5 minutes (8 threads to global routing, 12 for the two detailed routes of about 40 minutes and 39 GB each), and the whole sign-off run 74 minutes with `-j 10`. Give `make signoff` the thread count, for example `make signoff THREADS=8`; the machine needs about 45 GB free for detailed routing.
-`make ci` took 29 minutes on a clean clone of commit `92b0ce5` with an empty `HOME` at 4 threads, beside a sign-off run, 27 of them in the flow to placement, against an aim of 20. The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
+Give `make signoff` the thread count and the sign-off run's options, for example `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 10"`; the machine needs about 45 GB free for detailed routing.
+In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 minutes at 12 threads, of which the two detailed routes took 42 and 41 minutes at 39 GB each, and global placement and global routing ran slower than in route-3 beside other work on the machine. The whole sign-off run then took 75 minutes with `-j 10`.
+`make ci` runs the flow at 12 threads, since CI has the machine to itself.
+The landing CI of commit `0289aa5`, at 8 threads, passed in 1,529 s against an aim of 20 minutes, and the time at 12 threads has not been measured yet.
+The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
 
