@@ -139,6 +139,13 @@ Why the balancing drops the pin was not found in this session, and a new run fro
 The crossings check also listed the resets as unlisted crossings in shift mode, since with ``scan_en`` free the capture cycles reach the timed stages of ``reset_sync`` through the ``scan_mode`` bypass.
 ``signoff/gmm.toml`` now has a shift-mode entry for them (``9813290``), and a crossings-only run on this netlist with it passes that item.
 
+The project's own steps of ``make signoff`` that followed gave 4 of 6 passed: the four-state run (3,020 cycles), ``check_floorplan`` with ``CHECK_ROUTED=1`` (all checks, keep-out included, 0.38% SLVT) and ``check_bench.py`` (hit latency 5 cycles, sustained 40,000) passed, and the shift simulation of the final netlist failed on chain 9, which runs through the two unclocked registers::
+
+    chain 9: 1565 flops, 257 bits checked, 257 wrong
+    SCAN SHIFT FAIL: 1 chains
+
+``make signoff`` took 14,677 s in all and exited with an error.
+
 What this run closes
 --------------------
 

@@ -34,8 +34,8 @@ Figures come from run route-5, one `make signoff` on a clean clone of commit `4f
 | slew, capacitance | Liberty's limits | pass; worst scan-enable slew 104 ps at SS | 21 scan-enable pins over 320 ps at SS (worst 391.0 ps) |
 | clock-pin slew | at most 60 ps at TT | 47.3 ps | 42.1 ps |
 | port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | pass, worst 51.5 ps over both clocks and all corners | 20.9 ps and 20.7 ps at SS |
-| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops (`check_floorplan`); the shift simulation of the final netlist had not ended when this table was written | 12 chains of 1,565 or 1,566 flops, all shift on the final netlist |
-| four-state run | no control output unknown after reset | not run in route-5 (RTL unchanged since `a49a799`) | passes, 3,020 cycles |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops; the shift simulation of the final netlist fails on chain 9 (257 of 257 bits wrong), which runs through the two unclocked registers | 12 chains of 1,565 or 1,566 flops, all shift on the final netlist |
+| four-state run | no control output unknown after reset | passes, 3,020 cycles | passes, 3,020 cycles |
 | signal layers, notch and its keep-out | M1 to M7, nothing in the notch or its 3 um strip | highest layer M7, nothing in the notch or the strip, 0.38% SLVT | M7, nothing in the notch (no keep-out then) |
 | static IR drop | at most 3% per rail | not measured: the workload fails on the final netlist | 1.38% (VDD), 1.23% (VSS) |
 | routing | clean | pass, 0 router violations, 885,874 um of wire | 1 M4 spacing violation against the notch obstruction |
@@ -63,6 +63,7 @@ Open, each in `signoff/pending` with its figure:
 - the open clock pin that run route-5's tree builder left (gate-level bench, equivalence, structure and crossings). The stage now stops on it, the cause inside the builder's latency balancing is not found, and the design needs a new run from the tree stage;
 - setup, -10.0 ps at SS on one endpoint of route-5 after the ECO's full route (route-3: -7.5 ps; route-4: +12.5 ps on the finish report). The ECO repairs with a 5 ps margin and then routes the whole design again, which moved this path by 15 ps;
 - power and IR drop of route-5, which the sign-off could not measure because the workload fails on the final netlist;
+- the project's shift simulation of route-5's final netlist, which fails on chain 9 from the same two registers (`make signoff` ended with 4 of its 6 steps passed);
 Open, not in the list:
 - the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. That attempt was not diagnosed further, and a metal-only ECO needs it;
 - hold repair adds about 3,400 buffers at the tree stage and 2,400 more in the ECO, half of them on scan hops between flops on different gated leaves (`runs/route-4.rst`). Stitching the chains again after the clock gates are copied is not done yet;
