@@ -40,7 +40,7 @@ Stage figures
      - 1,244 s
      -
      -
-     - beside two helpers' synthesis runs, so slower than route-3's 862 s
+     - beside two other synthesis jobs on the machine, so slower than route-3's 862 s
    * - ``4_1_cts``
      - 668 s
      - +1.6 ps
