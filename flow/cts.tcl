@@ -49,9 +49,24 @@ proc split_loads {loads max_loads diameter} {
     [split_loads [lrange $sorted $half end] $max_loads $diameter]]
 }
 
+# The tree builder keys its sinks by location, so of two gates placed on the
+# same point one lost its clock net (run route-5, CTS-0179 on its registers).
+# A gate that lands on a taken point moves east by one site until it is free.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set taken [dict create]
+proc free_location {x y} {
+  global taken site_width
+  while {[dict exists $taken $x,$y]} {
+    incr x $site_width
+  }
+  dict set taken $x,$y 1
+  return [list $x $y]
+}
+
 set max_loads $::env(GATE_MAX_SINKS)
 set diameter [ord::microns_to_dbu $::env(GATE_DIAMETER)]
 set copies 0
+set moved 0
 foreach gate $gates {
   set loads {}
   foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
@@ -64,6 +79,11 @@ foreach gate $gates {
   foreach cluster [split_loads $loads $max_loads $diameter] {
     set x [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 1}]] / double([llength $cluster]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $cluster {lindex $load 2}]] / double([llength $cluster]))}]
+    lassign [free_location $x $y] free_x y
+    if {$free_x != $x} {
+      incr moved
+    }
+    set x $free_x
     if {$index == 0} {
       $gate setLocation $x $y
     } else {
@@ -86,7 +106,7 @@ foreach gate $gates {
     incr index
   }
 }
-puts "cts: [llength $gates] clock gates as $::env(CLOCK_GATE_CELL), $copies copies"
+puts "cts: [llength $gates] clock gates as $::env(CLOCK_GATE_CELL), $copies copies, $moved moved off a taken point"
 
 # TREE
 # Only the port nets are listed, so the gates' output nets get no tree. The
