@@ -32,11 +32,12 @@ GRT_ADJUSTMENTS := M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25
 
 # ECO
 # Repair on extracted parasitics of the routed database. The design is then
-# routed again from the guides, which in run route-3 moved setup by up to
-# 8 ps, hold at FF by 6 ps and scan enable slews by 20%, so the margins
-# cover that.
+# routed again from the guides, which moved setup by up to 8 ps in run
+# route-3 and by 15 ps in route-5, hold at FF by 6 ps and scan enable slews
+# by 20%, so the margins cover that. On route-5's routed database a setup
+# margin of 20 ps took 140 resized cells and one buffer.
 ECO_SETUP_ITERATIONS := 1000
-ECO_SETUP_MARGIN := 5
+ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN := 6
 ECO_SLEW_MARGIN := 25
 
