@@ -148,3 +148,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes)
      - 109,535 cells, 16,292 um2 (sign-off)
      - ``route-5.rst``
+   * - stitch-1
+     - flow ``9b31c11`` with chains grouped by clock gate (not landed), from route-5's global placement
+     - 4_2_hold
+     - -1.5 after hold repair
+     - not read
+     - +4.8 (FF) after hold repair, 3,111 buffers
+     - not run
+     - not run
+     - not read
+     - ``stitch-1.rst``
