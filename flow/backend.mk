@@ -41,6 +41,10 @@ ECO_SETUP_MARGIN := 20
 ECO_HOLD_MARGIN := 6
 ECO_SLEW_MARGIN := 25
 
+# Hold at SRAM inputs after the last route, mended by SLVT swaps on the SRAM
+# clock feed (flow/eco_vt.tcl), in ps.
+ECO_VT_HOLD_TARGET := 2
+
 # FINISH
 # The rows carry the implant of their neighbours, so each flavour brings its
 # own fillers (DPL-0050 otherwise).
@@ -57,7 +61,7 @@ export CLOCK_WIRE_LAYER MIN_CLOCK_ROUTING_LAYER CTS_BUFFERS CTS_ROOT_BUFFER CTS_
 export HOLD_MARGIN SLVT_LIMIT
 export SCAN_TREE_LEVELS SCAN_TREE_DELAY_BUFFER SCAN_TREE_HOLD_TARGET SCAN_TREE_DELAY_LIMIT
 export CLOCK_GATE_CELL GATE_MAX_SINKS GATE_DIAMETER SETUP_REPAIR_ITERATIONS HOLD_BUFFER_PERCENT CLOCK_DELAY_BUFFER CLOCK_ALIGN_TOLERANCE SRAM_CLOCK_LEAD PORT_SKEW_LIMIT
-export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN FILL_CELLS VIEW_DIR
+export GRT_ADJUSTMENTS ECO_SETUP_ITERATIONS ECO_SETUP_MARGIN ECO_SLEW_MARGIN ECO_HOLD_MARGIN ECO_VT_HOLD_TARGET FILL_CELLS VIEW_DIR
 
 BACKEND_INPUTS := flow/corners.tcl flow/report_stage.tcl $(FUNC_SDC)
 BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
@@ -68,7 +72,7 @@ BACKEND_SETTINGS := $(VT_FLAVOURS) $(MACROS) $(SCAN_PINS_FREE) $(MIN_ROUTING_LAY
 cts: $(BUILD_DIR)/4_2_hold.odb
 groute: $(BUILD_DIR)/5_1_grt.odb
 droute: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_4_eco_route.odb
+eco: $(BUILD_DIR)/5_5_eco_vt.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds $(REPORT_DIR)/6_final.png
 views: $(VIEW_DIR)/$(TOP).lef $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/$(TOP)_$(corner).lib) \
   $(VIEW_DIR)/$(TOP).v $(VIEW_DIR)/$(TOP).spef $(VIEW_DIR)/func.sdc $(VIEW_DIR)/shift.sdc
@@ -111,13 +115,19 @@ $(BUILD_DIR)/5_4_eco_route.stamp: $(BUILD_DIR)/5_3_eco.odb flow/eco_route.tcl FO
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.stamp
 	$(call run_openroad,5_4_eco_route,flow/eco_route.tcl,$(BUILD_DIR)/5_3_eco.odb)
 
+$(BUILD_DIR)/5_5_eco_vt.stamp: $(BUILD_DIR)/5_4_eco_route.odb flow/eco_vt.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_4_eco_route.odb flow/eco_vt.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(ECO_VT_HOLD_TARGET))
+
+$(BUILD_DIR)/5_5_eco_vt.odb: $(BUILD_DIR)/5_5_eco_vt.stamp
+	$(call run_openroad,5_5_eco_vt,flow/eco_vt.tcl,$(BUILD_DIR)/5_4_eco_route.odb)
+
 # 6 FINISH
 # The database, DEF, netlist and SPEF come from one session.
-$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_4_eco_route.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
-	$(call stamp,$(BUILD_DIR)/5_4_eco_route.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
+$(BUILD_DIR)/6_final.stamp: $(BUILD_DIR)/5_5_eco_vt.odb flow/finish.tcl $(BACKEND_INPUTS) FORCE
+	$(call stamp,$(BUILD_DIR)/5_5_eco_vt.odb flow/finish.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(FILL_CELLS))
 
 $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.spef &: $(BUILD_DIR)/6_final.stamp
-	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_4_eco_route.odb)
+	$(call run_openroad,6_final,flow/finish.tcl,$(BUILD_DIR)/5_5_eco_vt.odb)
 
 $(BUILD_DIR)/6_final_gds.stamp: $(BUILD_DIR)/6_final.def flow/stream_gds.py FORCE
 	$(call stamp,$(BUILD_DIR)/6_final.def flow/stream_gds.py,$(PLATFORM_DIR) $(CELL_LEFS) $(CELL_GDS) $(GDS_ALLOW_EMPTY))

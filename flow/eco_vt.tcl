@@ -1,0 +1,112 @@
+read_db $::env(INPUT_DB)
+source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] report_stage.tcl]
+
+set block [ord::get_db_block]
+set stem [file rootname $::env(OUTPUT_DB)]
+
+# PARASITICS OF THE ROUTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef ${stem}_routed.spef
+foreach corner [sta::scenes] {
+  read_spef -corner $corner ${stem}_routed.spef
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+cut_scan_pins
+report_stage 5_5_eco_vt_before
+
+# HOLD AT SRAM INPUTS
+# An SRAM clocked late by its own feed misses hold at its inputs after the
+# last route, and a buffer on the data side would need another route. The
+# buffers that clock nothing but SRAMs are swapped to SLVT instead, which has
+# the same footprint and pins, so every wire stays as it is. The swaps start
+# at the SRAM's own driver and go up the feed one buffer a round.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc clocks_only_srams {inst} {
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} {
+      continue
+    }
+    if {![regexp {^BUF} [[$load getMaster] getName]] || ![clocks_only_srams $load]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc sram_feed {clock_pin} {
+  set feed {}
+  set driver [net_driver [$clock_pin getNet]]
+  while {$driver ne "" && [regexp {^BUF} [[$driver getMaster] getName]] && [clocks_only_srams $driver]} {
+    lappend feed $driver
+    set driver [net_driver [[$driver findITerm A] getNet]]
+  }
+  return $feed
+}
+
+proc slvt_master {inst} {
+  set name [[$inst getMaster] getName]
+  if {![regsub {_L$} $name {_SL} name]} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster $name]
+}
+
+proc sram_hold_misses {target} {
+  set misses {}
+  foreach path [find_timing_paths -path_delay min -slack_max $target -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      dict set misses [$inst getName] [list $inst [get_property $path slack]]
+    }
+  }
+  return $misses
+}
+
+set target $::env(ECO_VT_HOLD_TARGET)
+set swapped {}
+for {set round 0} {$round < 6} {incr round} {
+  set misses [sram_hold_misses $target]
+  if {[dict size $misses] == 0} {
+    break
+  }
+  set changed 0
+  dict for {name miss} $misses {
+    lassign $miss inst slack
+    foreach buffer [sram_feed [$inst findITerm clk]] {
+      set master [slvt_master $buffer]
+      if {$master ne "NULL" && $master ne [$buffer getMaster]} {
+        puts [format "eco_vt: %s hold %.1f ps, %s to %s" $name $slack \
+          [$buffer getName] [$master getName]]
+        $buffer swapMaster $master
+        lappend swapped [$buffer getName]
+        incr changed
+        break
+      }
+    }
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set left [sram_hold_misses $target]
+puts "eco_vt: [llength $swapped] buffers swapped to SLVT, [dict size $left] SRAMs still under the $::env(ECO_VT_HOLD_TARGET) ps target"
+report_stage 5_5_eco_vt
+
+write_db $::env(OUTPUT_DB)
