@@ -69,7 +69,7 @@ Open, not in the list:
 - hold repair adds about 3,400 buffers at the tree stage and 2,400 more in the ECO, half of them on scan hops between flops on different gated leaves (`runs/route-4.rst`). Stitching the chains again after the clock gates are copied is not done yet;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
 - the release run (`signoff run --release`) and the `v1.0` tag wait for a run that signs off or for the best routed database of a finished closure;
-- `make ci` at 12 threads has not been timed;
+- CI takes about 30 minutes against its aim of 20, most of it in global placement;
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
@@ -100,7 +100,8 @@ Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only 
 Give `make signoff` the thread count and the sign-off run's options, for example `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 10"`; the machine needs about 45 GB free for detailed routing.
 In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 minutes at 12 threads, of which the two detailed routes took 42 and 41 minutes at 39 GB each, and global placement and global routing ran slower than in route-3 beside other work on the machine. The whole sign-off run then took 75 minutes with `-j 10`.
 `make ci` runs the flow at 12 threads, since CI has the machine to itself.
-The landing CI of commit `0289aa5`, at 8 threads, passed in 1,529 s against an aim of 20 minutes, and the time at 12 threads has not been measured yet.
+The landing CI of commit `952d2db`, the first at 12 threads, passed in 1,829 s, and that of `0289aa5` at 8 threads in 1,529 s, both over the aim of 20 minutes.
+Global placement alone took 1,063 s at 12 threads in run route-6, so the flow to placement cannot meet that aim as it stands.
 The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
