@@ -1,6 +1,8 @@
 SHELL := /bin/bash
 THREADS ?= 4
-SIGNOFF := signoff run signoff/gmm.toml
+# The flow exports SCAN_PINS_FREE=1, which the functional SDC reads, so the
+# sign-off targets drop it and see the scan pins held as in sign-off.
+SIGNOFF := env -u SCAN_PINS_FREE signoff run signoff/gmm.toml
 export FLOW_HOME ?= /opt/orfs/flow
 export PYTHON_EXE ?= /opt/eda/bin/python
 

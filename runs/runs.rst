@@ -158,3 +158,13 @@ A record of each run that decided something is beside this table.
      - not run
      - not read
      - ``stitch-1.rst``
+   * - route-6
+     - ``a49a799``, flow ``82d9fa6``, one ``make signoff`` from an empty build folder
+     - 6_final, GDS, views and the project's own checks; the sign-off run did not start (``--release`` with ``--record``)
+     - -1.7 at global route, +20.9 on the finish report
+     - not read, 0
+     - +3.1 (FF) on the finish report after the SLVT swap
+     - 0 (25.47%)
+     - 0 (router, both detailed routes)
+     - not read
+     - ``route-6.rst``
