@@ -32,7 +32,7 @@ clean:
 	rm -rf build/gmm build/signoff build/murphi
 
 # PROJECT CHECKS
-.PHONY: fourstate scan_shift scan_shift_final check_place check_cases
+.PHONY: fourstate scan_shift scan_shift_final check_place check_cases scan_order_trial
 
 check_place: $(BUILD_DIR)/3_3_place.odb
 	CHECK_DB=$< openroad -no_init -no_splash -exit flow/check_place.tcl
@@ -62,3 +62,13 @@ check_cases:
 
 signoff:
 	bash scripts/signoff.sh
+
+# TRIALS
+# The scan chains walked again in the order of the clock tree on the tree
+# stage's database, then the hold repair of 4_2_hold (runs/stitch-2.rst).
+# The flow does not use the new order yet.
+scan_order_trial: $(BUILD_DIR)/4_1_cts.odb
+	mkdir -p $(BUILD_DIR)/trial
+	INPUT_DB=$< OUTPUT_DB=$(BUILD_DIR)/trial/4_2_scan_order.odb REPORT_DIR=$(BUILD_DIR)/trial \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_order_trial.tcl > $(BUILD_DIR)/trial/scan_order.log 2>&1
+	grep scan_order $(BUILD_DIR)/trial/scan_order.log
