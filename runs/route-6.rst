@@ -104,7 +104,7 @@ Hold buffers
 
 After ``4_2_hold``: 1,269 on scan inputs only, 1,545 on functional pins only, 190 on both and 371 on SRAM inputs, as in route-5, since the tree was the same.
 The ECO stage added 2,445.
-``runs/stitch-1.rst`` records the trial of chains grouped by clock gate, which did not cut the scan-hop class.
+``runs/stitch-1.rst`` records the trial of chains grouped by clock gate, which did not cut the scan-hop class, and ``runs/stitch-2.rst`` the trial of chains walked in the order of the tree, which did.
 
 Incremental ECO route
 ---------------------
@@ -114,3 +114,34 @@ Routing only the changed nets against the kept wires reached 3.9 million violati
 A probe of route-5's ``5_3_eco.odb`` read every kept wire against the 2,582 changed or added cells: of 2,181,258 wire shapes, 214 on M1 and M2 (34 nets) lie over a changed cell.
 So the kept wires do not collide with the repaired cells in any number, and the cause of route-3's violations is still not found.
 A router run to find it needs about 40 GB beside this run's own detailed routes, so it was not made.
+
+Sign-off
+--------
+
+The views step built every view in 744 s.
+The slow Liberty model has 429 setup, 427 hold and 159 clock-to-output arcs (851 against ``clk``, 164 against ``lite_clk``), as in route-3, and ``scripts/pin_table.py`` gives the same pin tables from its abstract as ``doc/integration.rst``.
+
+The whole sign-off run did not start::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+``--release`` and ``--record`` cannot be combined, so the record must come from an earlier run of its own.
+The project's own steps of ``make signoff`` then ran on the final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - shift simulation of the final netlist
+     - pass, all 12 chains, 0 wrong bits
+   * - four-state run
+     - pass, 3,020 cycles
+   * - ``check_floorplan`` with ``CHECK_ROUTED=1``
+     - pass, utilization 0.580 of the L, 460 SLVT cells (0.42%)
+   * - ``check_bench.py``
+     - fail, since the sign-off run wrote no report
+
+A sign-off run with ``--record`` on this database was started and was lost with the machine before it ended, so route-6 has no sign-off figures.
+The record in ``runs/signoff.csv`` is still route-5's, whose setup (-187.8 ps), 9 exceptions and 124,762 timed endpoints came from the functional mode with the scan pins left free.
+A release run needs a new record from the slack, exceptions and constrained checks at least, since those figures move by more than 2%.

@@ -168,3 +168,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes)
      - not read
      - ``route-6.rst``
+   * - stitch-2
+     - flow ``dbd14df`` with chains walked in clock-tree order, and with ``ca2b7cd`` as well (neither landed in the flow), from route-7's tree stage and placement
+     - 4_2_hold
+     - -15.5 before hold repair (order alone); -6.5 after hold repair (both)
+     - not read
+     - +3.5 (FF) after hold repair; 2,249 buffers (order alone), 1,297 (both)
+     - not run
+     - not run
+     - not read
+     - ``stitch-2.rst``

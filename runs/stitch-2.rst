@@ -46,7 +46,8 @@ Change
 Each chain keeps its flops and its last flop, and each clock domain segment of it is walked again in the order of the clock tree.
 The flops of one gate copy follow each other, and the branches below each tree net follow each other from the latest mean arrival to the earliest, so a hop between leaves mostly goes to an earlier clock.
 Lockup latches move to the new last flop of their segment and take its clock.
-In this trial the new order was applied to route-7's ``4_1_cts.odb`` after the tree stage, and the hold repair of ``flow/hold.tcl`` followed with the same settings.
+In this trial the new order (``flow/scan_order.tcl``) was applied to route-7's ``4_1_cts.odb`` after the tree stage, and the hold repair of ``flow/hold.tcl`` followed with the same settings.
+``make scan_order_trial THREADS=3`` on that database gives the figures of the first table again (2,249 buffers, +3.5 ps).
 
 Results
 -------
@@ -85,9 +86,46 @@ The shift simulation (``scripts/scan_shift.tcl``) on the netlist of the trial's 
 
 A variant that kept the leaf groups in their stitched order and sorted only the gate copies inside each group by arrival gave 2,272 buffers and 103 mm of scan wire, so it was not carried on.
 
+Both changes in the tree stage
+------------------------------
+
+A second trial ran ``flow/cts.tcl`` and ``flow/hold.tcl`` from route-7's ``3_3_place.odb`` at 3 threads, with commit ``ca2b7cd`` (a delay chain for each SRAM) applied and ``order_scan_chains`` called after the scan-enable tree, ahead of the stage's setup repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-7
+     - both changes
+   * - SRAM clock pins from their clock's mean (``4_1_cts``)
+     - -9.6 to +76.5 ps
+     - -9.9 to +6.3 ps
+   * - setup at SS after ``4_1_cts``
+     - +1.6 ps
+     - +1.2 ps
+   * - endpoints under the hold margin before repair
+     - 4,519
+     - 886
+   * - hold buffers after ``4_2_hold``
+     - 3,375, stopped at the bound
+     - 1,297, repair finished
+   * - by class: scan only, functional only, both, SRAM inputs
+     - 1,269, 1,545, 190, 371
+     - 83, 1,115, 6, 93
+   * - hold at FF, setup at SS after ``4_2_hold``
+     - -13.6 ps, -6.5 ps
+     - +3.5 ps, -6.5 ps (the same path, ``score_tready`` to a gate enable)
+   * - scan wire
+     - 36 mm
+     - 102 mm
+
+Setup repair in the tree stage took up the new QN loads, and the worst setup path after hold repair is the same port path as in route-7.
+Neither change has been through routing, so route-7, which repeats route-6's flow for the release, keeps both out.
+
 What is left
 ------------
 
-Of the functional class, about 600 buffers sit behind input ports (``m_axi_rdata`` 441, ``feat_tdata`` 99, ``s_axil_`` 43), where the minimum input delay of 0 at the mean clock arrival meets the late capture clock with its derate over the whole insertion delay.
-The 375 buffers of the SRAM class sit at SRAM inputs, where route-7's tree clocks three SRAMs 60 to 77 ps late, and some of the functional class reaches SRAM inputs through placement buffers.
-The late SRAM clocks are the cause that commit ``ca2b7cd`` mends.
+Of the 1,297 buffers, 622 sit behind input ports (``m_axi_`` 464, ``feat_tdata`` 99, ``s_axil_`` 43, ``sen_tdata`` 16).
+There the minimum input delay of 0 at the mean clock arrival meets the late capture clock with its derate over the whole insertion delay (a mean of 213 ps at FF), with no common path to remove, so the ``m_axi_`` inputs missed by 42 ps on average before repair.
+Clocking the input registers ahead of the mean, within the 50 ps that the port registers may lie from it, would take most of that, and their setup has over 400 ps to spare.
+It was not tried.
