@@ -645,7 +645,7 @@ At eight lanes and eight selected Gaussians per senone the port needs 0.65 R bea
 Scan
 ----
 
-Scan has 12 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and in run route-3 each held 1,565 or 1,566 flip-flops.
+Scan has 12 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and in runs route-3 to route-6 each held 1,565 or 1,566 flip-flops.
 The parent connects the 26 scan ports to the chip's test controller.
 We assume no stitching across blocks.
 
