@@ -178,3 +178,13 @@ A record of each run that decided something is beside this table.
      - not run
      - not read
      - ``stitch-2.rst``
+   * - route-7
+     - ``a49a799``, flow ``dbd14df`` (route-6's), one ``make signoff`` from an empty build folder
+     - 6_final, GDS, views; whole sign-off run stopped before its end (15 checks passed, drc and lvs failed)
+     - -1.7 at global route, +20.9 on the finish report, slack check passed
+     - -2.2 at global route, 0
+     - +3.1 (FF) on the finish report, slack check passed
+     - 0
+     - 0 (router); sign-off drc: 42,780 markers and 28 wires missing from the GDS
+     - not read
+     - ``route-7.rst``
