@@ -109,4 +109,15 @@ set left [sram_hold_misses $target]
 puts "eco_vt: [llength $swapped] buffers swapped to SLVT, [dict size $left] SRAMs still under the $::env(ECO_VT_HOLD_TARGET) ps target"
 report_stage 5_5_eco_vt
 
-write_db $::env(OUTPUT_DB)
+# DATABASE
+# Extraction drops the router's patches from the wires it reads, and a GDS
+# streamed without them breaks M2 and V1 rules at every stacked via. The swaps
+# are therefore applied to a fresh copy of the routed database.
+set routed [odb::dbDatabase_create]
+odb::read_db $routed $::env(INPUT_DB)
+set routed_block [[$routed getChip] getBlock]
+foreach name $swapped {
+  set copy [$routed_block findInst $name]
+  $copy swapMaster [$routed findMaster [[[$block findInst $name] getMaster] getName]]
+}
+odb::write_db $routed $::env(OUTPUT_DB)
