@@ -74,7 +74,6 @@ Its checks that had ended:
      - not ended
 
 Route-5's GDS passed drc and lvs, and route-6's GDS was never judged, so the GDS of this flow (with the ``5_5_eco_vt`` stage) is the first to fail them.
-The cause was not read in this session.
-Both rows stand in ``signoff/pending``.
+The cause, read in route-8, is the database of ``5_5_eco_vt``, written after extraction had dropped the router's patches (``route-8.rst``).
 The project's own steps of ``make signoff`` did not run.
 
