@@ -188,3 +188,13 @@ A record of each run that decided something is beside this table.
      - 0 (router); sign-off drc: 42,780 markers and 28 wires missing from the GDS
      - not read
      - ``route-7.rst``
+   * - stitch-3
+     - ``469f126`` with ``ca2b7cd`` and the tree-order scan chains in the tree stage (branch, not landed), from route-7's placement
+     - 5_1_grt
+     - -5.2 at global route
+     - -5.2 at global route
+     - +0.8 (FF) at global route; 1,297 hold buffers at 4_2_hold
+     - 0 (27.10%)
+     - not run
+     - not read
+     - ``stitch-3.rst``
