@@ -67,3 +67,61 @@ Decks
 
 The deck ran on 154 of the 770 windows, as in route-7.
 Both rows were taken out of ``signoff/pending``.
+
+Record and release
+------------------
+
+``runs/signoff.csv`` still held route-5's figures, which were taken with the scan pins free in the functional mode.
+A recording run renewed them on route-8's database (``signoff run signoff/gmm.toml --only size,bench,placement,routing,slack,exceptions,constrained --record -j 6``, 7,288 s, routing the longest check), and ``134b342`` commits the file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - route-5 (scan pins free)
+     - route-8
+   * - ``setup_slack_ns``
+     - -0.187839
+     - 0.020881
+   * - ``hold_slack_ns``
+     - 0.003916
+     - 0.003109
+   * - ``timed_endpoints``
+     - 124,762
+     - 103,485
+   * - ``exceptions``, ``excepted_endpoints``
+     - 9, 32
+     - 11, 28
+   * - ``cell_area_um2``
+     - 16,292.3
+     - 16,294.3
+   * - ``wire_length_um``
+     - 885,874
+     - 885,881
+
+Beside it, ``--only grid,macros,power,ir,clocks,sdc,antenna,goals,electrical,corners,parasitics -j 6`` passed every check it ran but goals, which stopped with an error because its figures (the bench's and the die area) come from checks outside that run.
+The IR, clock and power figures of ``doc/integration.rst`` are that run's: 1.35% (VDD) and 1.33% (VSS) static drop, ``clk`` at 333.3 ps and ``lite_clk`` at 345.8 ps mean arrival at SS, port registers within 21.1 ps (``clk``) and 52.6 ps (``lite_clk``) of their means, 46.0 ps worst clock pin slew, and 86.35 mW on the workload at TT.
+
+The release run, ``make signoff_run SIGNOFF_FLAGS="--release -j 10"`` in the clone at ``134b342``, read the same database and GDS.
+The clone lies outside the workspace, so its ``../shared`` was made a link to the workspace's own before the run, and the lock check compared the limits.
+
+When this record was written, the release run had passed 26 checks and failed none: lock (2 of 2 items), size, structure, design, bench (11 of 11), coverage, mutants (the same four survivors), gatesim (14 of 14), equiv, rtl, crossings, placement, macros, grid, power (86.35 mW at TT, an estimate), ir (1.35% on VDD, 1.33% on VSS), drc (154 of 770 windows), lvs, corners, parasitics, slack (42 of 42), electrical, clocks, sdc, constrained and exceptions.
+Antenna, frozen and rebuilt were N/A.
+Its routing check, goals and record had not ended, and the run was stopped with the session, so it gave no verdict.
+On the same database the recording run's routing check had passed (6 of 6 items).
+
+The project's own steps of ``make signoff`` ran on route-8's final database in the clone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - ``make scan_shift_final``
+     - ``SCAN SHIFT PASS``, 12 chains of 1,565 or 1,566 flops
+   * - ``make fourstate``
+     - ``FOURSTATE PASS: every judged output known in 3020 cycles``
+   * - ``CHECK_ROUTED=1 make check_floorplan`` on ``6_final.odb``
+     - all checks passed, highest signal layer M7, nothing in the notch or its keep-out, 0.42% SLVT
+   * - ``scripts/check_bench.py`` on the release run's folder
+     - not run, since the release run wrote no report

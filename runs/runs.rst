@@ -198,3 +198,13 @@ A record of each run that decided something is beside this table.
      - not run
      - not read
      - ``stitch-3.rst``
+   * - route-8
+     - ``a49a799``, flow ``545793c``: route-7's clone brought forward, ``5_5_eco_vt`` onward redone
+     - 6_final, GDS, views; drc and lvs pass; recording run; release run stopped with the session after 26 checks passed and none failed
+     - +20.9 (finish report and slack check)
+     - 0
+     - +3.1 (FF), slack check passed
+     - 0 (route-7's global route)
+     - 0 (router); sign-off drc passed on 154 of 770 windows
+     - 16,294.3 (sign-off)
+     - ``route-8.rst``

@@ -7,43 +7,43 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 <img src="runs/route.png" width="300" alt="routed design: L outline, score caches in the west leg, parameter buffers along the south edge">
 
-The picture is the final layout of run route-7 (RTL of commit `a49a799`, flow of commit `dbd14df`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
+The picture is the final layout of run route-8 (RTL of commit `a49a799`, flow of commit `545793c`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: not signed off.** The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
+**Status: not signed off.** The release run (`signoff run signoff/gmm.toml --release -j 10`) on run route-8's database, at commit `134b342`, had passed 26 checks with no failure when this commit landed (lock, size, structure, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, slack, electrical, clocks, sdc, constrained and exceptions; antenna, frozen and rebuilt N/A), and its routing check, the goals and the record had not ended. It ended with the session, so there is no verdict, and no `v1.0` tag was made. The routing check passed on the same database in the recording run before it.
 
-No run has yet ended SIGNOFF PASS, and no release has been made.
-- Run route-3 (RTL `a49a799`, flow `700c7ef`) rebuilt everything from an empty build folder, and its second whole sign-off run ended SIGNOFF OPEN: 25 checks passed, and routing (one wire end at the notch), slack (setup -7.5 ps, hold -3.8 ps at FF) and electrical (21 scan-enable pins over the slew limit) were open (`runs/route-3.rst`).
-- Run route-5 (flow `4f488d3`), one `make signoff THREADS=12` on a clean clone, closed the routing and scan-enable misses with a keep-out along the notch and a planned scan-enable tree. Its whole sign-off run ended SIGNOFF FAIL, because the clock tree builder dropped one of two clock gate copies placed on the same point, which left two registers without a clock (`runs/route-5.rst`).
-- Run route-6 (flow `82d9fa6`), one `make signoff THREADS=12` on a clean clone, moves gate copies off taken points, repairs the ECO with a 20 ps setup margin and mends the last hold miss at an SRAM input by an SLVT swap. Both detailed routes ended with 0 violations, and its finish report met setup (+20.9 ps at SS) and hold (+3.1 ps at FF). The shift simulation of the final netlist, the four-state run and the routed floorplan check passed. Its whole sign-off run did not start, since `--release` cannot be combined with `--record`, and the recording run that followed was lost with the machine (`runs/route-6.rst`).
-- Run route-7 repeats route-6's flow (commit `dbd14df`) on a clean clone with `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 10"`, and every stage figure came out the same. Its whole sign-off run was stopped with the session about 40 minutes in, without a verdict: 15 checks had passed, slack among them in every mode and corner, and drc and lvs failed on 28 database wires missing from the GDS and 42,780 M2, M3 and V1 markers, most of them in one region (`runs/route-7.rst`, `signoff/pending`).
+The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
+
+Run route-8 is the release run's database (`runs/route-8.rst`).
+Its stages up to `5_4_eco_route` are those of run route-7, one `make signoff THREADS=12` from an empty build folder at commit `dbd14df`, which repeated run route-6's stage figures exactly.
+The clone of route-7 was then brought forward to commit `545793c`, whose ECO Vt stage writes its swaps onto the routed database instead of the extracted one, and make redid `5_5_eco_vt`, `6_final`, the GDS and the views, the only stages whose inputs had changed.
+Route-7's GDS had failed drc and lvs because extraction had dropped the router's patches from that stage's database.
+The figures of `runs/signoff.csv` come from a recording run on route-8's database (`--only size,bench,placement,routing,slack,exceptions,constrained --record`), and the release run (`signoff run signoff/gmm.toml --release -j 10`) followed at commit `134b342`.
 
 ## Targets and measured figures
 
-Route-7's whole sign-off run was stopped before its end, so each figure below names the run that gave it.
-Every run is of the full design at `LANES = 8`.
-"Finish report" is the flow's own timing of the final database with its extracted parasitics at SS and FF, whose setup came within 1 ps of the sign-off's in route-5.
+Every figure is of the full design at `LANES = 8`, from the sign-off runs on route-8's database (`runs/route-8.rst`): the release run where the last column says release, and its recording run for routing.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole bench run 41,923) | route-5 sign-off |
-| bench runs on the RTL | all pass | 11 of 11 items | route-5 sign-off |
-| bench on the synthesized and final netlists | all pass | 14 of 14 items | route-7 sign-off |
-| line and branch coverage | 90% each | 99.6% and 99.1%, no exclusions | route-3 sign-off (route-5 passed) |
-| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | route-3 sign-off (route-5 passed) |
-| equivalence, synthesis and RTL to final netlist | proved | pass (6 of 6 items each) | route-7 sign-off |
-| cells | about 50,000 | 99,235 synthesized | every run since RTL freeze |
-| core clock, setup at SS | met | met (sign-off slack check, 42 of 42 items); +20.9 ps on the finish report | route-7 |
-| hold at SS and FF, both modes | met | met in both modes at every corner (same check); +11.9 ps at SS, +3.1 ps at FF on the finish report | route-7 |
-| slew, capacitance | Liberty's limits | pass (13 of 13 items) | route-7 sign-off |
-| clock-pin slew | at most 60 ps at TT | 47.3 ps | route-5 sign-off |
-| port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | pass, worst 51.5 ps over both clocks and all corners | route-5 sign-off |
-| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops, all shift on the final netlist | route-6 |
-| four-state run | no control output unknown after reset | passes, 3,020 cycles | route-6 |
-| signal layers, notch and its keep-out, SLVT | M1 to M7, nothing in the notch or its 3 um strip, SLVT at most 35% | highest layer M7, nothing in the notch or the strip, 0.42% SLVT | route-6 |
-| static IR drop | at most 3% per rail | 1.38% (VDD), 1.23% (VSS) | route-3 sign-off |
-| routing | clean | 0 router violations in both detailed routes | route-6 (sign-off routing check: route-5 passed) |
-| DRC and LVS | clean | both fail: 28 database wires missing from the GDS, 42,780 markers in M2, M3 and V1 rules (route-5 passed both) | route-7 sign-off |
-| power, workload at TT | reported | 86.2 mW, an estimate (typical-only SRAM views) | route-3 sign-off |
+| sustained throughput, `bench_lane_cycles_per_gaussian_x1000` | at most 40,000 | 40,000 (whole bench run 41,923) | release |
+| bench runs on the RTL | all pass | 11 of 11 items | release |
+| bench on the synthesized and final netlists | all pass | 14 of 14 items | release |
+| line and branch coverage | 90% each | pass (3 of 3 items) | release |
+| mutants caught | 85% of all, 70% in control | 27 of 30 (90%), 19 of 20 (95%) | release |
+| equivalence, synthesis and RTL to final netlist | proved | pass (6 of 6 items each) | release |
+| cells | about 50,000 | 99,235 synthesized, 109,421 in the final netlist | release, route-8 finish report |
+| core clock, setup at SS | met | met in both modes at every corner (slack check, 42 of 42 items), worst +20.9 ps | release |
+| hold at SS and FF, both modes | met | met (same check), worst +3.1 ps at FF | release |
+| slew, capacitance | Liberty's limits | pass (13 of 13 items) | release |
+| clock-pin slew | at most 60 ps at TT | 46.0 ps | release |
+| port registers near the mean clock arrival | within 50 ps (`clk`), 100 ps (`lite_clk`) | 21.1 ps (`clk`), 52.6 ps (`lite_clk`), worst corner SS | release |
+| scan | at most 12 balanced chains, every chain shifts | 12 chains of 1,565 or 1,566 flops, all shift on the final netlist | route-8, `make scan_shift_final` |
+| four-state run | no control output unknown after reset | passes, 3,020 cycles | route-8, `make fourstate` |
+| signal layers, notch and its keep-out, SLVT | M1 to M7, nothing in the notch or its 3 um strip, SLVT at most 35% | highest layer M7, nothing in the notch or the strip, 0.42% SLVT | route-8, `check_floorplan` on the final database |
+| static IR drop | at most 3% per rail | 1.35% (VDD), 1.33% (VSS), an estimate (SRAM power from the limits file) | release |
+| routing | clean | 0 router violations in both detailed routes; routing check 6 of 6 items | route-7 stages, route-8 recording run |
+| DRC and LVS | clean | pass, on 154 of 770 windows for DRC | release |
+| power, workload at TT | reported | 86.4 mW, an estimate (typical-only SRAM views) | release |
 
 The 12-lane bench, the unit table and the layout checks of earlier runs are in `doc/plan.rst` and `runs/`.
 
@@ -58,20 +58,16 @@ With unit boundaries kept (`scripts/unit_cells.tcl`), 12 lanes synthesize to 127
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views (each mode's SDC written by the timer), and the integration notes.
-Of route-3's misses, route-5 closed routing (0 router violations) and the scan-enable slew (worst 104 ps), and route-6 closed setup and hold on its finish report, with no clock pin left open by the tree.
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views (each mode's SDC written by the timer), and the integration notes with route-8's figures.
+Route-8 closed drc and lvs, which route-7's GDS had failed after losing the router's patches, and renewed the record with the present flow's figures, so `signoff/pending` is empty.
 
-Open, in `signoff/pending` with their figures:
-- drc and lvs of route-7: 28 wires, vias or pins of the database are missing from the GDS, and 42,780 markers in five M2, M3 and V1 rules lie mostly in one region. Route-5's GDS passed both, and the cause was not read;
-
-Open, not in the list:
-- a whole sign-off run that ends, and so SIGNOFF PASS. Route-7's was stopped with routing, power, ir, clocks, sdc, constrained, exceptions and the record still running;
-- the record in `runs/signoff.csv`, which still holds route-5's figures. That run timed its functional mode with the scan pins free, so its setup (-187.8 ps), exceptions (9) and timed endpoints (124,762) are not the design's, and a release run compares with them. A recording run of the slack, exceptions and constrained checks on a final database of the present flow must come first;
-- the release run (`signoff run --release`) and the `v1.0` tag;
-- hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (route-6). Trial stitch-2 (`runs/stitch-2.rst`) walked the scan chains in the order of the clock tree and gave each SRAM a delay chain of its own, which took the tree stage to 1,297 buffers (83 on scan inputs), but neither change is in the flow yet, since neither has been through routing. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
+Open:
+- a release run that ends SIGNOFF PASS, and the `v1.0` tag. Route-8's release run had no failing check when it was stopped with the session, with the routing check, goals and record still running. On this machine the routing check alone takes about two hours;
+- hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (routes 6 to 8). Trial stitch-3 (`runs/stitch-3.rst`) put the tree-order scan walk and a delay chain for each SRAM into the tree stage and reached global route with 1,297 hold buffers, no overflow, setup -5.2 ps and hold +0.8 ps at FF, but neither change is in the flow yet, since neither has been through detailed routing and sign-off. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
 - the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. A probe found that the kept wires do not overlap the repaired cells in any number (`runs/route-6.rst`), and the cause is not found, so a metal-only ECO is not possible yet;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
-- CI takes about 30 minutes against its aim of 20, most of it in global placement;
+- CI takes far longer than its aim of 20 minutes: the landing CI of commit `7109817` passed in 3,393 s at 12 threads, most of it in global placement;
+- drc ran on 154 of the die's 770 windows, which the command draws, so the rest of the GDS was not checked in this run;
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
@@ -100,11 +96,11 @@ The test command, which CI runs:
 
 Each flow stage writes a checkpoint in `build/gmm/`, and a stage is redone only when the content of its inputs changes.
 Give `make signoff` the thread count and the sign-off run's options, for example `make signoff THREADS=12 SIGNOFF_FLAGS="--record -j 10"`; the machine needs about 45 GB free for detailed routing.
-In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 minutes at 12 threads, of which the two detailed routes took 42 and 41 minutes at 39 GB each, and global placement and global routing ran slower than in route-3 beside other work on the machine. The whole sign-off run then took 75 minutes with `-j 10`.
-In run route-7, on a machine that ran each stage about twice as slowly, the steps to GDS and the views took 4 hours 49 minutes, so `make signoff` and a release run do not fit one working session there.
+In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 minutes at 12 threads, of which the two detailed routes took 42 and 41 minutes at 39 GB each, and its whole sign-off run took 75 minutes with `-j 10`.
+In run route-7, on a machine that ran each stage about twice as slowly, the steps to GDS and the views took 4 hours 49 minutes, and the routing check of route-8's recording run took 7,288 s, so `make signoff` and a release run do not fit one working session there.
 `make ci` runs the flow at 12 threads, since CI has the machine to itself.
-The landing CI of commit `952d2db`, the first at 12 threads, passed in 1,829 s, and that of `0289aa5` at 8 threads in 1,529 s, both over the aim of 20 minutes.
-Global placement alone took 1,063 s at 12 threads in run route-6, so the flow to placement cannot meet that aim as it stands.
+The landing CI of commit `952d2db`, the first at 12 threads, passed in 1,829 s, and that of `7109817`, on the slower machine, in 3,393 s, both over the aim of 20 minutes.
+Global placement alone took 1,063 s at 12 threads in run route-6 and 2,381 s in route-7, so the flow to placement cannot meet that aim as it stands.
 The bench checks (about 9 minutes with coverage and mutants) run beside the flow.
 
 ## Layout of the repository
