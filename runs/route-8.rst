@@ -105,10 +105,14 @@ The IR, clock and power figures of ``doc/integration.rst`` are that run's: 1.35%
 The release run, ``make signoff_run SIGNOFF_FLAGS="--release -j 10"`` in the clone at ``134b342``, read the same database and GDS.
 The clone lies outside the workspace, so its ``../shared`` was made a link to the workspace's own before the run, and the lock check compared the limits.
 
-When this record was written, the release run had passed 26 checks and failed none: lock (2 of 2 items), size, structure, design, bench (11 of 11), coverage, mutants (the same four survivors), gatesim (14 of 14), equiv, rtl, crossings, placement, macros, grid, power (86.35 mW at TT, an estimate), ir (1.35% on VDD, 1.33% on VSS), drc (154 of 770 windows), lvs, corners, parasitics, slack (42 of 42), electrical, clocks, sdc, constrained and exceptions.
-Antenna, frozen and rebuilt were N/A.
-Its routing check, goals and record had not ended, and the run was stopped with the session, so it gave no verdict.
-On the same database the recording run's routing check had passed (6 of 6 items).
+The release run ended ``SIGNOFF FAIL gmm (not signed off): 28 passed; failed: record`` after 9,803 s, with frozen, antenna, rebuilt, levels and faults N/A.
+Every other check passed, slack (42 of 42), drc, lvs, routing (6 of 6), ir, power, clocks and goals among them, and every figure it printed equals the recording run's::
+
+    FAIL  record       17 of 18 items passed, 0 s
+            fail listed: 1 figures are not in runs/signoff.csv (--record writes them): power_mw
+
+The recording run left the power check out, so ``runs/signoff.csv`` has no ``power_mw`` (86.35 mW here).
+The next step is a recording run with ``--only power --record`` and a new release run.
 
 The project's own steps of ``make signoff`` ran on route-8's final database in the clone:
 
@@ -124,4 +128,4 @@ The project's own steps of ``make signoff`` ran on route-8's final database in t
    * - ``CHECK_ROUTED=1 make check_floorplan`` on ``6_final.odb``
      - all checks passed, highest signal layer M7, nothing in the notch or its keep-out, 0.42% SLVT
    * - ``scripts/check_bench.py`` on the release run's folder
-     - not run, since the release run wrote no report
+     - not run in this session

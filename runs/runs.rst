@@ -200,7 +200,7 @@ A record of each run that decided something is beside this table.
      - ``stitch-3.rst``
    * - route-8
      - ``a49a799``, flow ``545793c``: route-7's clone brought forward, ``5_5_eco_vt`` onward redone
-     - 6_final, GDS, views; drc and lvs pass; recording run; release run stopped with the session after 26 checks passed and none failed
+     - 6_final, GDS, views; drc and lvs pass; recording run; release run SIGNOFF FAIL, 28 checks passed, record failed (no ``power_mw`` in the record)
      - +20.9 (finish report and slack check)
      - 0
      - +3.1 (FF), slack check passed

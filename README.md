@@ -9,7 +9,7 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 The picture is the final layout of run route-8 (RTL of commit `a49a799`, flow of commit `545793c`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: not signed off.** The release run (`signoff run signoff/gmm.toml --release -j 10`) on run route-8's database, at commit `134b342`, had passed 26 checks with no failure when this commit landed (lock, size, structure, design, bench, coverage, mutants, gatesim, equiv, rtl, crossings, placement, macros, grid, power, ir, drc, lvs, corners, parasitics, slack, electrical, clocks, sdc, constrained and exceptions; antenna, frozen and rebuilt N/A), and its routing check, the goals and the record had not ended. It ended with the session, so there is no verdict, and no `v1.0` tag was made. The routing check passed on the same database in the recording run before it.
+**Status: not signed off.** The release run (`signoff run signoff/gmm.toml --release -j 10`) on run route-8's database, at commit `134b342`, ended SIGNOFF FAIL with 28 checks passed (slack, drc, lvs, routing, ir, power, clocks and goals among them; frozen, antenna, rebuilt, levels and faults N/A) and one failed: record, because `runs/signoff.csv` has no `power_mw` (86.35 mW in this run), since the recording run before it left the power check out. No `v1.0` tag was made.
 
 The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
 
@@ -21,7 +21,7 @@ The figures of `runs/signoff.csv` come from a recording run on route-8's databas
 
 ## Targets and measured figures
 
-Every figure is of the full design at `LANES = 8`, from the sign-off runs on route-8's database (`runs/route-8.rst`): the release run where the last column says release, and its recording run for routing.
+Every figure is of the full design at `LANES = 8`, from the sign-off runs on route-8's database (`runs/route-8.rst`), the release run where the last column says release.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -41,7 +41,7 @@ Every figure is of the full design at `LANES = 8`, from the sign-off runs on rou
 | four-state run | no control output unknown after reset | passes, 3,020 cycles | route-8, `make fourstate` |
 | signal layers, notch and its keep-out, SLVT | M1 to M7, nothing in the notch or its 3 um strip, SLVT at most 35% | highest layer M7, nothing in the notch or the strip, 0.42% SLVT | route-8, `check_floorplan` on the final database |
 | static IR drop | at most 3% per rail | 1.35% (VDD), 1.33% (VSS), an estimate (SRAM power from the limits file) | release |
-| routing | clean | 0 router violations in both detailed routes; routing check 6 of 6 items | route-7 stages, route-8 recording run |
+| routing | clean | 0 router violations in both detailed routes; routing check 6 of 6 items | route-7 stages, release |
 | DRC and LVS | clean | pass, on 154 of 770 windows for DRC | release |
 | power, workload at TT | reported | 86.4 mW, an estimate (typical-only SRAM views) | release |
 
@@ -62,7 +62,7 @@ Closed: the specification and interface (`doc/`), the reference model, the full-
 Route-8 closed drc and lvs, which route-7's GDS had failed after losing the router's patches, and renewed the record with the present flow's figures, so `signoff/pending` is empty.
 
 Open:
-- a release run that ends SIGNOFF PASS, and the `v1.0` tag. Route-8's release run had no failing check when it was stopped with the session, with the routing check, goals and record still running. On this machine the routing check alone takes about two hours;
+- a release run that ends SIGNOFF PASS, and the `v1.0` tag. Route-8's release run failed only its record check, on the missing `power_mw`. A recording run with the power check (`--only power --record`) and a new release run are the next steps;
 - hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (routes 6 to 8). Trial stitch-3 (`runs/stitch-3.rst`) put the tree-order scan walk and a delay chain for each SRAM into the tree stage and reached global route with 1,297 hold buffers, no overflow, setup -5.2 ps and hold +0.8 ps at FF, but neither change is in the flow yet, since neither has been through detailed routing and sign-off. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
 - the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. A probe found that the kept wires do not overlap the repaired cells in any number (`runs/route-6.rst`), and the cause is not found, so a metal-only ECO is not possible yet;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
