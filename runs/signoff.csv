@@ -11,6 +11,7 @@ gmm,exceptions,11
 gmm,hold_slack_ns,0.003109
 gmm,max_delays_ns,3
 gmm,period_ns,1
+gmm,power_mw,86.3503
 gmm,setup_slack_ns,0.020881
 gmm,synth_cells,99235
 gmm,timed_endpoints,103485
