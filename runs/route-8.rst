@@ -113,6 +113,7 @@ Every other check passed, slack (42 of 42), drc, lvs, routing (6 of 6), ir, powe
 
 The recording run left the power check out, so ``runs/signoff.csv`` has no ``power_mw`` (86.35 mW here).
 The next step is a recording run with ``--only power --record`` and a new release run.
+Run route-9 (``route-9.rst``) rebuilt the same flow from an empty build folder, recorded ``power_mw`` and passed the release run.
 
 The project's own steps of ``make signoff`` ran on route-8's final database in the clone:
 

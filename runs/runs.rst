@@ -208,3 +208,13 @@ A record of each run that decided something is beside this table.
      - 0 (router); sign-off drc passed on 154 of 770 windows
      - 16,294.3 (sign-off)
      - ``route-8.rst``
+   * - route-9
+     - ``a49a799``, flow ``545793c``, ``make final views THREADS=12`` from an empty build folder, then ``make signoff`` at ``0e26f20``
+     - 6_final, GDS, views; release run SIGNOFF PASS (29 checks passed, 5 N/A); the project's own checks passed; tagged ``v1.0``
+     - -1.7 at global route, +20.9 (finish report and slack check)
+     - -2.2 at global route, 0
+     - +3.1 (FF), slack check passed
+     - 0
+     - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows
+     - 16,294.3 (sign-off)
+     - ``route-9.rst``
