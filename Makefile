@@ -32,7 +32,7 @@ clean:
 	rm -rf build/gmm build/signoff build/murphi
 
 # PROJECT CHECKS
-.PHONY: fourstate scan_shift scan_shift_final check_place check_cases scan_order_trial
+.PHONY: fourstate scan_shift scan_shift_final check_place check_cases scan_order_trial eco_patch_probe
 
 check_place: $(BUILD_DIR)/3_3_place.odb
 	CHECK_DB=$< openroad -no_init -no_splash -exit flow/check_place.tcl
@@ -72,3 +72,17 @@ scan_order_trial: $(BUILD_DIR)/4_1_cts.odb
 	INPUT_DB=$< OUTPUT_DB=$(BUILD_DIR)/trial/4_2_scan_order.odb REPORT_DIR=$(BUILD_DIR)/trial \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_order_trial.tcl > $(BUILD_DIR)/trial/scan_order.log 2>&1
 	grep scan_order $(BUILD_DIR)/trial/scan_order.log
+
+# The router's own checker in one window of the routed database, before and
+# after the extraction that the ECO stage starts with (runs/route-9.rst). The
+# window is in database units.
+PROBE_BOX ?= 136000 112000 160000 137000
+PROBE = INPUT_DB=$(1) PROBE_DIR=$(BUILD_DIR)/probe PROBE_NAME=$(2) PROBE_EXTRACT=$(3) PROBE_BOX="$(PROBE_BOX)" \
+  openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_patch_probe.tcl > $(BUILD_DIR)/probe/$(2)_$(3).log 2>&1
+eco_patch_probe: $(BUILD_DIR)/5_2_route.odb
+	mkdir -p $(BUILD_DIR)/probe
+	$(call PROBE,$<,routed,0)
+	$(call PROBE,$<,extracted,1)
+	$(call PROBE,$(BUILD_DIR)/probe/extracted.odb,extracted,0)
+	grep -c RECT $(BUILD_DIR)/probe/routed.def $(BUILD_DIR)/probe/extracted.def || true
+	grep -c "violation type" $(BUILD_DIR)/probe/routed_drc.rpt $(BUILD_DIR)/probe/extracted_drc.rpt || true

@@ -218,3 +218,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows
      - 16,294.3 (sign-off)
      - ``route-9.rst``
+   * - eco-1
+     - ``0e26f20`` with extraction in a session of its own and the ECO route on kept wires (clone, not landed), from route-9's ``5_2_route``
+     - 6_final
+     - +20.6 (finish report)
+     - 0
+     - +3.6 (FF, finish report)
+     - 0 (route-9's global route)
+     - 0 (router, after 4 iterations against route-9's 8)
+     - not read
+     - ``eco-1.rst``

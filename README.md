@@ -59,7 +59,7 @@ Closed: the specification and interface (`doc/`), the reference model, the full-
 
 Open, none of which the sign-off run fails on:
 - hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (routes 6 to 9). Trial stitch-3 (`runs/stitch-3.rst`) put the tree-order scan walk and a delay chain for each SRAM into the tree stage and reached global route with 1,297 hold buffers, no overflow, setup -5.2 ps and hold +0.8 ps at FF, but neither change is in the flow yet, since neither has been through detailed routing and sign-off. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
-- the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. A probe found that the kept wires do not overlap the repaired cells in any number (`runs/route-6.rst`), and the cause is not found, so a metal-only ECO is not possible yet;
+- the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. Trial eco-1 (`runs/eco-1.rst`) found the cause: the ECO stage writes its database after extraction, which rewrites every wire and drops the router's patches (40 checker markers in a test window before extraction, 54,173 after, `make eco_patch_probe`). With extraction in a session of its own, the changed nets routed alone on the kept wires to 0 violations in 4 iterations and 1,410 s against 2,466 s, and the finish report moved by less than 1 ps (setup +20.6 ps, hold +3.6 ps at FF). The change is not in the flow yet, since it has not been through GDS and sign-off;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
 - CI takes far longer than its aim of 20 minutes: the landing CIs of commits `7109817` and `4352902` passed in 3,393 s and 3,966 s at 12 threads, most of it in global placement;
 - drc ran on 154 of the die's 770 windows, which the command draws, so the rest of the GDS was not checked in the release run;
@@ -85,6 +85,7 @@ The test command, which CI runs:
 | `make scan_shift` | shift simulation through every chain of the placed netlist |
 | `make cts`, `groute`, `droute`, `eco`, `final`, `views` | clock tree and hold repair, global and detailed routing, the ECO repair on extracted parasitics and its detailed route, fill and GDS, and the hand-off views |
 | `make signoff` | everything to GDS and the views, the whole `signoff run`, then the project's own checks on the result |
+| `make eco_patch_probe` | the router's checker in one window of `5_2_route.odb`, before and after extraction (`runs/eco-1.rst`) |
 | `make check_cases` | plants a fault for each of the project's own checks and passes only if each one fails |
 | `yosys -c scripts/unit_cells.tcl` | synthesized cells by unit, with the flow's mapping (needs `FLOW_HOME`) |
 | `python3 scripts/pin_table.py` | the pin map of the abstract LEF, as in `doc/integration.rst` |
