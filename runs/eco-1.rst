@@ -28,7 +28,7 @@ Extraction rewrites every wire that it reads: it joins each net's segments into 
      - 40
      - 54,173
 
-The 40 markers of the routed database are the checker's own tile-edge markers, which sign-off's routing check leaves out.
+A bare ``drt::check_drc`` also reports false markers at its tiles' edges, which sign-off's routing check leaves out, and the 40 markers of the routed database were not read further.
 After extraction the window holds 10,000 shorts, 10,000 min-area and 10,000 rect-only markers (the report stops each type at 10,000), 9,668 spacing and 14,505 end-of-line and corner markers.
 Net ``_061639_`` shows the rewrite: the router's 20 segments, vias and three patches became one path of vias and turns with no patch.
 So every wire that the ECO stage kept was already damaged, and route-3's router had to repair the whole die around its 1,236 changed nets.
@@ -82,7 +82,7 @@ Both runs then made the same SLVT swap at ``5_5_eco_vt`` (``clock_delay_13`` at 
      - 109,421, 460 SLVT
      - 109,421, 460 SLVT
 
-So the changed nets route alone in four iterations and 23 minutes on the router's own wires, and timing after the route moves by less than 1 ps, where the full route moved setup by up to 8 ps and hold by up to 6 ps (route-3 to route-5).
+So the changed nets route alone in four iterations and 23 minutes on the router's own wires, and timing after the route moves by less than 1 ps, where the full route after the ECO moved setup by up to 8 ps in route-3 and 15 ps in route-5, and hold at FF by up to 6 ps.
 A metal-only ECO on the routed database becomes possible with this stage order.
 
 Not done
