@@ -7,6 +7,7 @@ The ports, registers and the outcome of colliding requests are in ``interface.rs
 
 Every figure below names the run it comes from.
 The views, the pin map and the figures of the sign-off checks (static drop, clocks, power) are those of run route-9 (RTL of ``a49a799``, flow of ``545793c``, ``runs/route-9.rst``), built from an empty build folder, and of its release run at ``0e26f20`` (tag ``v1.0``), which ended SIGNOFF PASS.
+Run route-10 (``runs/route-10.rst``) rebuilt them with one ``make signoff`` at ``760850a`` and gave the same views and sign-off figures.
 Route-9 repeated route-8's figures exactly.
 
 Deliverables

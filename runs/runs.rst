@@ -228,3 +228,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, after 4 iterations against route-9's 8)
      - not read
      - ``eco-1.rst``
+   * - route-10
+     - ``a49a799``, flow ``545793c``, one ``make signoff`` at ``760850a`` from an empty build folder
+     - 6_final, GDS, views; release run SIGNOFF PASS (29 checks passed, 5 N/A); the project's own checks passed
+     - -1.7 at global route, +20.9 (finish report and slack check)
+     - -2.2 at global route, 0
+     - +3.1 (FF), slack check passed
+     - 0
+     - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows
+     - 16,294.3 (sign-off)
+     - ``route-10.rst``
