@@ -238,3 +238,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows
      - 16,294.3 (sign-off)
      - ``route-10.rst``
+   * - stitch-4
+     - ``760850a`` with stitch-3 and eco-1 on a branch, not on ``main``, from route-9's ``3_3_place``
+     - 5_2_route
+     - -5.2 at global route
+     - -5.2 at global route
+     - +0.8 (FF, global route)
+     - 0 (27.10%)
+     - 0 (router)
+     - not read
+     - ``stitch-4.rst``

@@ -58,7 +58,7 @@ With unit boundaries kept (`scripts/unit_cells.tcl`), 12 lanes synthesize to 127
 Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views (each mode's SDC written by the timer), the integration notes with route-9's figures, and the release: SIGNOFF PASS at level `gmm` with `signoff/pending` empty, tagged `v1.0`, and repeated by one `make signoff` from an empty build folder (route-10).
 
 Open, none of which the sign-off run fails on:
-- hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (routes 6 to 10). Trial stitch-3 (`runs/stitch-3.rst`) put the tree-order scan walk and a delay chain for each SRAM into the tree stage and reached global route with 1,297 hold buffers, no overflow, setup -5.2 ps and hold +0.8 ps at FF, but neither change is in the flow yet, since neither has been through detailed routing and sign-off. Trial stitch-4 (`runs/stitch-4.rst`) put stitch-3 and eco-1 into one flow on a branch and repeated stitch-3's figures to global route. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
+- hold repair adds 3,375 buffers at the tree stage and 2,445 more in the ECO (routes 6 to 10). Trial stitch-3 (`runs/stitch-3.rst`) put the tree-order scan walk and a delay chain for each SRAM into the tree stage and reached global route with 1,297 hold buffers, no overflow, setup -5.2 ps and hold +0.8 ps at FF, but neither change is in the flow yet, since neither has been through detailed routing and sign-off. Trial stitch-4 (`runs/stitch-4.rst`) put stitch-3 and eco-1 into one flow on a branch and repeated stitch-3's figures to global route, and its detailed route ended with 0 violations; its ECO stages and sign-off were not run. About 620 of the rest sit behind input ports, where the minimum input delay of 0 meets the derated capture clock;
 - the ECO stage routes the whole design again from its guides, since routing only the changed nets against the kept wires reached 3.9 million violations in route-3. Trial eco-1 (`runs/eco-1.rst`) found the cause: the ECO stage writes its database after extraction, which rewrites every wire and drops the router's patches (40 checker markers in a test window before extraction, 54,173 after, `make eco_patch_probe`). With extraction in a session of its own, the changed nets routed alone on the kept wires to 0 violations in 4 iterations and 1,410 s against 2,466 s, and the finish report moved by less than 1 ps (setup +20.6 ps, hold +3.6 ps at FF). The change is not in the flow yet, since it has not been through GDS and sign-off;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
 - CI takes longer than its aim of 20 minutes: the landing CIs of commits `7109817`, `4352902` and `760850a` passed in 3,393 s, 3,966 s and 1,726 s at 12 threads, most of it in global placement;
