@@ -4,6 +4,7 @@ import glob
 import math
 import multiprocessing
 import os
+import statistics
 import sys
 
 import klayout.db as db
@@ -90,23 +91,13 @@ def layer_regions(layout, top, recursive):
 
 
 def occupied_windows(layout, top, grid):
-    keys = {}
-    tiles = db.Region()
-    tiles.merged_semantics = False
-    for column in range(grid.columns):
-        for row in range(grid.rows):
-            box = grid.box(column, row).to_itype(layout.dbu)
-            keys[(box.left, box.bottom)] = (column, row)
-            tiles.insert(box)
-    contents = db.Region()
-    for instance in top.each_inst():
-        contents.insert(instance.bbox())
-    for region in layer_regions(layout, top, False):
-        contents += region
-    contents.merged_semantics = False
     occupied = set()
-    for box in tiles.overlapping(contents).each():
-        occupied.add(keys[(box.bbox().left, box.bbox().bottom)])
+    boxes = [instance.dbbox() for instance in top.each_inst()]
+    for layer in layout.layer_indexes():
+        if layout.get_info(layer).layer != BOUNDARY_LAYER:
+            boxes.extend(shape.dbbox() for shape in top.shapes(layer).each())
+    for box in boxes:
+        occupied |= grid.windows(box)
     return occupied
 
 
@@ -115,7 +106,7 @@ def occupied_windows(layout, top, grid):
 # file overlaps. Some files also hold one filler cell a few microns away from
 # their window, so up to STRAY_SHAPES shapes may lie outside it, and a file
 # that holds nothing else is an empty window. A file that fits two windows
-# alike, or none, stops the count.
+# alike is counted for neither, and one that fits none stops the count.
 STRAY_SHAPES = 64
 
 
@@ -133,25 +124,34 @@ def window_of(path, die_box, grid):
     extent = extent.to_dtype(layout.dbu)
     if shapes <= STRAY_SHAPES and extent.width() < 0.5 and extent.height() < 0.5:
         return None
-    # Candidates lie around the centre of each layer's shapes, since a stray
-    # filler's layers can outnumber those of a sparse window.
-    nearby = set()
+    # The window is searched around the median centre of the shapes, which a
+    # stray filler's few shapes cannot move. A neighbour is given up on as
+    # soon as more than STRAY_SHAPES shapes miss it.
+    xs = []
+    ys = []
     for region in regions:
-        centre = region.bbox().to_dtype(layout.dbu).center()
-        column, row = grid.locate(centre.x, centre.y)
-        for near_column in range(max(0, column - 1), min(grid.columns, column + 2)):
-            for near_row in range(max(0, row - 1), min(grid.rows, row + 2)):
-                nearby.add((near_column, near_row))
+        for polygon in region.each():
+            centre = polygon.bbox().center()
+            xs.append(centre.x)
+            ys.append(centre.y)
+    column, row = grid.locate(statistics.median(xs) * layout.dbu, statistics.median(ys) * layout.dbu)
+    regions.sort(key=lambda region: -region.count())
     outside = []
-    for near in sorted(nearby):
-        grown = db.Region(grid.box(*near, MARGIN_UM).to_itype(layout.dbu))
-        count = sum(region.not_overlapping(grown).count() for region in regions)
-        outside.append((count, near))
+    for near_column in range(max(0, column - 1), min(grid.columns, column + 2)):
+        for near_row in range(max(0, row - 1), min(grid.rows, row + 2)):
+            grown = db.Region(grid.box(near_column, near_row, MARGIN_UM).to_itype(layout.dbu))
+            count = 0
+            for region in regions:
+                count += region.not_overlapping(grown).count()
+                if count > STRAY_SHAPES:
+                    break
+            outside.append((count, (near_column, near_row)))
     outside.sort()
     if outside[0][0] > STRAY_SHAPES:
         raise ValueError(f"{path}: at least {outside[0][0]} of its {shapes} shapes lie outside every window")
-    if len(outside) > 1 and outside[1][0] <= STRAY_SHAPES:
-        raise ValueError(f"{path}: its shapes fit the windows {outside[0][1]} and {outside[1][1]} alike")
+    alike = [window for count, window in outside if count <= STRAY_SHAPES]
+    if len(alike) > 1:
+        return tuple(alike)
     return outside[0][1]
 
 
@@ -200,6 +200,7 @@ def main():
     for run, files in runs:
         windows = set()
         empty = 0
+        unplaced = 0
         for path in files:
             window = placed[path]
             if isinstance(window, str):
@@ -207,12 +208,16 @@ def main():
             if window is None:
                 empty += 1
                 continue
+            if isinstance(window[0], tuple):
+                print(f"{path}: its shapes fit the windows {', '.join(map(str, window))} alike, not counted")
+                unplaced += 1
+                continue
             if window in windows:
                 fail(f"{path} repeats the window {window} of the same run")
             windows.add(window)
         new = windows - covered
         covered |= windows
-        print(f"{run}: {len(files)} window files, {empty} holding only a stray filler, "
+        print(f"{run}: {len(files)} window files, {empty} holding only a stray filler, {unplaced} not placed, "
               f"{len(new)} windows not drawn before, {len(covered & occupied)} occupied windows covered so far")
 
     share = 100.0 * len(covered & occupied) / len(occupied)

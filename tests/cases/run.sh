@@ -149,12 +149,13 @@ fi
 
 # DRC COVERAGE
 # A die of nine windows: four drawn fall short of 90%, a file on the line
-# between two windows cannot be placed, and all nine with a stray filler pass.
+# between two windows is counted for neither, and all nine with a stray filler
+# pass.
 run "$dir/drc_windows.log" "$PYTHON_EXE" tests/cases/bad_drc_windows.py "$dir/drc_windows"
 run "$dir/drc_partial.log" "$PYTHON_EXE" scripts/drc_coverage.py --jobs 2 "$dir/drc_windows/die.gds" "$dir/drc_windows/partial"
 expect_line drc_coverage "$dir/drc_partial.log" "covered 4 of 9 occupied windows (44.4%)" "FAIL coverage 44.4% is under 90%"
 run "$dir/drc_ambiguous.log" "$PYTHON_EXE" scripts/drc_coverage.py --jobs 2 "$dir/drc_windows/die.gds" "$dir/drc_windows/ambiguous"
-expect_line drc_coverage "$dir/drc_ambiguous.log" "fit the windows (0, 0) and (1, 0) alike"
+expect_line drc_coverage "$dir/drc_ambiguous.log" "fit the windows (0, 0), (1, 0) alike, not counted" "FAIL coverage 0.0% is under 90%"
 run "$dir/drc_full.log" "$PYTHON_EXE" scripts/drc_coverage.py --jobs 2 "$dir/drc_windows/die.gds" "$dir/drc_windows/full"
 if [ "$(cat "$dir/drc_full.log.rc")" = 0 ] && grep -qF "1 holding only a stray filler" "$dir/drc_full.log"; then
   echo "passes as expected: drc_coverage on nine windows"
