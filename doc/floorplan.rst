@@ -156,4 +156,4 @@ Power grid
 
 The notch's obstructions stop every layer at its edges, so no strap or pin lies over it.
 The cut pitches keep pdngen's via arrays inside the kit's V6 and V8 spacing rules.
-Sign-off's static drop on this grid, with ideal supplies on the M9 pins and the workload power, was 1.35% on VDD and 1.33% on VSS against the 3% limit in the release run of ``v1.0`` (run route-9), and 1.36% and 1.43% in the sign-off run of route-11, estimates since the SRAM power is the limits file's.
+Sign-off's static drop on this grid, with ideal supplies on the M9 pins and the workload power, was 1.35% on VDD and 1.33% on VSS against the 3% limit in the release run of ``v1.0`` (run route-9), and 1.36% and 1.43% in the sign-off runs of route-11 and of the release run of 1.1 (route-12), estimates since the SRAM power is the limits file's.

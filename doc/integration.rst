@@ -9,9 +9,9 @@ Every figure below names the run it comes from.
 The views, the pin map and the figures of the sign-off checks (static drop, clocks, power) are those of run route-9 (RTL of ``a49a799``, flow of ``545793c``, ``runs/route-9.rst``), built from an empty build folder, and of its release run at ``0e26f20`` (tag ``v1.0``), which ended SIGNOFF PASS.
 Run route-10 (``runs/route-10.rst``) rebuilt them with one ``make signoff`` at ``760850a`` and gave the same views and sign-off figures.
 Route-9 repeated route-8's figures exactly.
-Run route-11 (``runs/route-11.rst``) built the flow of ``b61280b``, which is to become release 1.1, and its sign-off run passed.
+Release 1.1 (tag ``v1.1``, commit ``9faef42``) was built and signed off by run route-12 (``runs/route-12.rst``) in one ``make signoff`` with ``--release``, and it repeated run route-11 (``runs/route-11.rst``) exactly, so route-11's figures are 1.1's.
 Its views differ from ``v1.0``'s in the abstract, whose pins are now clear of obstructions (below), and in the netlist, SPEF and timing models of a layout with 1,599 hold buffers instead of 5,820.
-Where a figure below is route-11's, it says so; the others remain ``v1.0``'s.
+Where a figure below is route-11's, and so 1.1's, it says so; the others remain ``v1.0``'s.
 
 Deliverables
 ------------

@@ -258,3 +258,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows, and on 11 further draws of 154
      - 15,811.7 (sign-off)
      - ``route-11.rst``
+   * - route-12
+     - ``a49a799``, flow of ``9faef42`` (tag ``v1.1``), one ``make signoff`` from an empty build folder
+     - 6_final, GDS, views; release run SIGNOFF PASS (29 checks passed, 5 N/A); the project's own checks passed (10 of 10); the same databases as route-11
+     - -5.2 at global route, -1.7 after the ECO route, +20.2 after the SLVT swaps (finish report and slack check)
+     - -5.2 at global route, 0
+     - +2.2 (FF, slack check)
+     - 0 (27.10%)
+     - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows, and on 4 further draws of 154
+     - 15,811.7 (sign-off)
+     - ``route-12.rst``

@@ -7,19 +7,20 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 <img src="runs/route.png" width="300" alt="routed design: L outline, score caches in the west leg, parameter buffers along the south edge">
 
-The picture is the final layout of run route-11 (RTL of commit `a49a799`, flow of commit `b61280b`), routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
+The picture is the final layout of run route-11 (RTL of commit `a49a799`, flow of commit `b61280b`), which the release run route-12 repeated exactly; it is routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: signed off at level `gmm` as release 1.0, tag `v1.0` (commit `0e26f20`). Release 1.1 is built and passes sign-off, but is not yet released or tagged.**
-Run route-11 (`runs/route-11.rst`) built the flow of commit `b61280b` from an empty build folder and its `--record` run ended `SIGNOFF PASS gmm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`, with the project's own checks passing (`10 passed, 0 failed`).
-It took two commands, since the first finish report failed setup by 1.7 ps and the fix (SLVT swaps on the routed database, `5_5_eco_vt`) went into the flow before its sign-off.
-The single-command `--release` run from an empty build folder, and the tag `v1.1`, are still to come.
-The figures below are route-11's unless marked as `v1.0`'s, and they come from commit `b61280b` and its `runs/signoff.csv`.
+**Status: signed off at level `gmm` as release 1.1, tag `v1.1` (commit `9faef42`). Release 1.0 is tag `v1.0` (commit `0e26f20`).**
+Run route-12 (`runs/route-12.rst`) ran `make signoff THREADS=12 SIGNOFF_FLAGS="--release -j 14"` once, in a clean clone of `9faef42` with no build folder.
+Its sign-off run ended `SIGNOFF PASS gmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed (`10 passed, 0 failed`), in 3 hours 39 minutes.
+It repeated run route-11 (`runs/route-11.rst`, the `--record` run of the same flow) exactly: the same extracted SPEF, final netlist and GDS.
+The figures below come from commit `9faef42` (runs route-11 and route-12) and its `runs/signoff.csv`, unless marked as `v1.0`'s.
+Commits after `9faef42` change the ECO stage (`runs/eco-2.rst`), the DRC window count and the documents; they have not been through a sign-off run.
 
 The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
 
 ## Targets and measured figures
 
-Every figure is of the full design at `LANES = 8`, from run route-11's sign-off run where the last column says sign-off, and from the project's own steps of the same run otherwise.
+Every figure is of the full design at `LANES = 8`, from the sign-off run of route-12 (equal to route-11's) where the last column says sign-off, and from the project's own steps of the same run otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -40,13 +41,13 @@ Every figure is of the full design at `LANES = 8`, from run route-11's sign-off 
 | signal layers, notch and its keep-out, SLVT | M1 to M7, nothing in the notch or its 3 um strip, SLVT at most 35% | highest layer M7, nothing in the notch or the strip, 0.5% SLVT | `check_floorplan` on the final database |
 | static IR drop | at most 3% per rail | 1.36% (VDD), 1.43% (VSS), an estimate (SRAM power from the limits file) | sign-off |
 | routing | clean | 0 router violations in both detailed routes; routing check 6 of 6 items | stages, sign-off |
-| DRC and LVS | clean | pass; DRC on 154 of 770 windows, and on eleven more draws of 154 (seeds 101 to 111) | sign-off, `--only drc --seed` |
+| DRC and LVS | clean | pass; DRC on 154 of 770 windows, and on fifteen more draws of 154 (seeds 101 to 115), all passing; together they cover 418 of the 583 windows with cells or wires (71.7%) | sign-off, `--only drc --seed`, `scripts/drc_coverage.py` |
 | abstract | pins clear of obstructions, reachable from outside | `scripts/check_lef.py` passes; `make parent_test` passes | own steps |
 | power, workload at TT | reported | 86.4 mW, an estimate (typical-only SRAM views) | sign-off |
 
-### Release 1.0 and the build of 1.1
+### Releases 1.0 and 1.1
 
-| figure | 1.0 (route-10, as route-9) | 1.1 build (route-11) |
+| figure | 1.0 (route-10, as route-9) | 1.1 (route-11, repeated by route-12) |
 |---|---|---|
 | hold buffers at `4_2_hold` | 3,375, stopped at the 3% bound | 1,297 |
 | hold buffers in the ECO | 2,445 | 301 |
@@ -63,7 +64,7 @@ Every figure is of the full design at `LANES = 8`, from run route-11's sign-off 
 Hold repair at the tree stage is now led by paths behind input ports (623 of 1,297), which the minimum input delay of 0 asks for, ahead of SRAM inputs (490).
 Both timing margins are smaller than 1.0's: the setup swaps stop at the ECO margin of 20 ps, and the worst hold path at FF is an input port path that the ECO repaired on an estimate (`runs/route-11.rst`).
 
-To rebuild release 1.0, check out tag `v1.0` (commit `0e26f20`) in a clean clone and run `make signoff THREADS=12 SIGNOFF_FLAGS="--release -j 14"`.
+To rebuild a release, check out its tag in a clean clone with no build folder and run `make signoff THREADS=12 SIGNOFF_FLAGS="--release -j 14"`: tag `v1.1` (commit `9faef42`) for release 1.1, as run route-12 did, or tag `v1.0` (commit `0e26f20`) for release 1.0.
 Commit `760850a` carries the same flow and RTL and did so in one command (run route-10); at `v1.0` itself the build and the sign-off were two commands (run route-9).
 
 The 12-lane bench, the unit table and the layout checks of earlier runs are in `doc/plan.rst` and `runs/`.
@@ -79,13 +80,12 @@ With unit boundaries kept (`scripts/unit_cells.tcl`), 12 lanes synthesize to 127
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views, the integration notes, release 1.0 (SIGNOFF PASS with `--release`, tag `v1.0`), and in the flow since then: the tree-order scan walk and the SRAM delay chains in the tree stage, extraction as stage `5_3_extract`, the ECO route of changed nets only, setup mended on the routed wires by SLVT swaps, and an abstract whose pins are clear of obstructions, with its own check and a parent-style test.
+Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views, the integration notes, release 1.0 (SIGNOFF PASS with `--release`, tag `v1.0`), and release 1.1 (SIGNOFF PASS with `--release` in one command, tag `v1.1`), which added the tree-order scan walk and the SRAM delay chains in the tree stage, extraction as stage `5_3_extract`, the ECO route of changed nets only, setup mended on the routed wires by SLVT swaps, and an abstract whose pins are clear of obstructions, with its own check and a parent-style test.
 
-Open, none of which route-11's sign-off run fails on:
-- release 1.1: the `--release` run from an empty build folder in one command, and the tag `v1.1`;
-- the ECO times the nets it changes without wires (`[WARNING EST-0027] no estimated parasitics. Using wire load models.`), so after its route setup fell from +20.0 to -1.7 ps and hold at FF from +6.0 to +2.8 ps, against an aim of 2 ps of movement. The SLVT swaps of `5_5_eco_vt` mend setup; the ECO's estimate is not yet fixed;
+Open, none of which the sign-off run of release 1.1 fails on:
+- the ECO's figures move in its route by more than the aim of 2 ps: in release 1.1 it times the nets it changes without wires (`[WARNING EST-0027] no estimated parasitics. Using wire load models.`), and setup fell from +20.0 to -1.7 ps and hold at FF from +6.0 to +2.8 ps, which the SLVT swaps of `5_5_eco_vt` mend for setup. Trial eco-2 (`runs/eco-2.rst`) estimated the changed nets from their placement instead, and did worse after the route (setup -4.4 ps, hold at FF -6.3 ps), so the flow keeps 1.1's ECO. The routed source that OpenROAD offers stopped with RSZ-0074;
 - hold at FF is +2.2 ps against 1.0's +3.1 ps, and setup at SS +20.2 ps against +20.9 ps (`runs/route-11.rst`);
-- DRC coverage: the sign-off run draws 154 of the die's 770 windows, and eleven more seeds (101 to 111) passed on route-11's GDS. How many windows the draws cover together was not counted, so the 90% coverage that 1.1 asks for is not shown;
+- DRC coverage: sixteen draws of 154 windows (the sign-off run's and seeds 101 to 115) all pass and cover 418 of the die's 583 windows with cells or wires, 71.7% against an aim of 90% (`scripts/drc_coverage.py`, `runs/route-12.rst`). Each draw favours dense windows, so the last four added 18 windows, and the sparse windows beside the SRAMs and along the notch stay unchecked;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
 - CI takes longer than its aim of 20 minutes: the landing CIs of commits `760850a` and `a05bd05` passed in 1,726 s and 1,767 s at 12 threads, most of it in global placement, and `.ci/run` on commit `49eedad` passed in 2,094 s beside seven DRC draws;
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
@@ -116,6 +116,7 @@ The test command, which CI runs:
 | `make hold_classes` | hold buffers of each repair stage by class (scan hops, SRAM inputs, input ports, functional paths) |
 | `make worst_paths` | the three worst setup and hold paths at SS and FF of both modes on the final database |
 | `python3 scripts/check_lef.py LEF` | the abstract's pins against its obstructions |
+| `$PYTHON_EXE scripts/drc_coverage.py GDS RUN...` | the die's windows with cells or wires that the window files of the given drc runs cover together; fails under 90% |
 | `yosys -c scripts/unit_cells.tcl` | synthesized cells by unit, with the flow's mapping (needs `FLOW_HOME`) |
 | `python3 scripts/pin_table.py` | the pin map of the abstract LEF, as in `doc/integration.rst` |
 
@@ -125,6 +126,7 @@ In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 min
 In run route-7, on a machine that ran each stage about twice as slowly, the steps to GDS and the views took 4 hours 49 minutes, and the routing check of route-8's recording run took 7,288 s.
 In run route-9 the steps to GDS and the views took 2 hours 55 minutes at 12 threads and the release run 4,332 s with `-j 14`, the routing check the longest.
 In run route-10 the whole `make signoff` took 4 hours 24 minutes: 3 hours 3 minutes to GDS and the views, 4,565 s of release run and 6 minutes of the project's own checks.
+In run route-12, the release run of 1.1, the whole `make signoff` took 3 hours 39 minutes: 8,918 s to GDS and the views, 3,403 s of release run and 13 minutes of the project's own checks.
 In run route-11 the stages from synthesis to the ECO route took 7,692 s, the ECO route of the changed nets alone 1,604 s against route-10's 3,062 s, and the second command (from `5_5_eco_vt` to the end) 1 hour 28 minutes, of which 3,407 s were the `--record` run with four DRC draws beside it.
 `make ci` runs the flow at 12 threads, since CI has the machine to itself.
 The landing CI of commit `952d2db`, the first at 12 threads, passed in 1,829 s, that of `7109817`, on the slower machine, in 3,393 s, and that of `760850a` in 1,726 s, all over the aim of 20 minutes.
