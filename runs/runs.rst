@@ -268,3 +268,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows, and on 4 further draws of 154
      - 15,811.7 (sign-off)
      - ``route-12.rst``
+   * - eco-2
+     - ``9faef42`` with one line in ``flow/eco.tcl``, not on ``main``, from route-11's ``5_2_route`` and ``5_3_extract``
+     - 5_5_eco_vt
+     - -4.4 after the ECO route, +21.0 after the SLVT swaps
+     - -25.3 after the ECO route
+     - -6.3 (FF, after the ECO route and the swaps)
+     - not read
+     - 0 (router)
+     - not read
+     - ``eco-2.rst``
