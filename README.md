@@ -14,7 +14,7 @@ Run route-12 (`runs/route-12.rst`) ran `make signoff THREADS=12 SIGNOFF_FLAGS="-
 Its sign-off run ended `SIGNOFF PASS gmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed (`10 passed, 0 failed`), in 3 hours 39 minutes.
 It repeated run route-11 (`runs/route-11.rst`, the `--record` run of the same flow) exactly: the same extracted SPEF, final netlist and GDS.
 The figures below come from commit `9faef42` (runs route-11 and route-12) and its `runs/signoff.csv`, unless marked as `v1.0`'s.
-Commits after `9faef42` change the ECO stage (`runs/eco-2.rst`), the DRC window count and the documents; they have not been through a sign-off run.
+Commits after `9faef42` add the DRC window count (`scripts/drc_coverage.py` and its cases), the records of route-12 and of trial eco-2, and documents; none of them changes the RTL, the constraints or the flow.
 
 The RTL was frozen at commit `0b96e7e`, and commit `a49a799` then took `score_tready` out of two clock gate enables for a global-route path of run route-2. The outline, 212.652 x 343.440 um (bounding box 73,033 um2), is fixed in the flow (derived in `doc/plan.rst`).
 
@@ -126,7 +126,7 @@ In run route-5 the steps from synthesis to GDS and the views took 2 hours 42 min
 In run route-7, on a machine that ran each stage about twice as slowly, the steps to GDS and the views took 4 hours 49 minutes, and the routing check of route-8's recording run took 7,288 s.
 In run route-9 the steps to GDS and the views took 2 hours 55 minutes at 12 threads and the release run 4,332 s with `-j 14`, the routing check the longest.
 In run route-10 the whole `make signoff` took 4 hours 24 minutes: 3 hours 3 minutes to GDS and the views, 4,565 s of release run and 6 minutes of the project's own checks.
-In run route-12, the release run of 1.1, the whole `make signoff` took 3 hours 39 minutes: 8,918 s to GDS and the views, 3,403 s of release run and 13 minutes of the project's own checks.
+In run route-12, the release run of 1.1, the whole `make signoff` took 3 hours 39 minutes: 8,918 s to GDS and the views, 3,403 s of release run and 841 s of the project's other steps.
 In run route-11 the stages from synthesis to the ECO route took 7,692 s, the ECO route of the changed nets alone 1,604 s against route-10's 3,062 s, and the second command (from `5_5_eco_vt` to the end) 1 hour 28 minutes, of which 3,407 s were the `--record` run with four DRC draws beside it.
 `make ci` runs the flow at 12 threads, since CI has the machine to itself.
 The landing CI of commit `952d2db`, the first at 12 threads, passed in 1,829 s, that of `7109817`, on the slower machine, in 3,393 s, and that of `760850a` in 1,726 s, all over the aim of 20 minutes.
