@@ -383,3 +383,5 @@ Not done
 
 - The ECO's changed nets are timed without wires (EST-0027), which the SLVT swaps covered in this run only.
 - The release run (``--release`` from an empty build folder in one command) and the tag ``v1.1`` wait for a run of the flow as it now stands.
+
+The release run followed as route-12 (``route-12.rst``), with the flow unchanged and the same results, and ``9faef42`` is tagged ``v1.1``.
