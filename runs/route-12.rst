@@ -114,7 +114,7 @@ The project's own steps then passed, ``10 passed, 0 failed``, and the whole comm
 Further DRC draws
 -----------------
 
-``signoff run signoff/gmm.toml --only drc --seed N -j 2 --out build/signoff/drc-N`` ran on this run's GDS for four more seeds, beside its sign-off run:
+``signoff run signoff/gmm.toml --only drc --seed N -j 2 --out build/signoff/drc-N`` ran on this run's GDS for eight more seeds, 112 to 115 beside its sign-off run and 116 to 119 beside a CI check afterwards:
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +139,29 @@ Further DRC draws
      - PASS
      - 68,390
      - 3,638 s
+   * - 116
+     - PASS
+     - 71,273
+     - 2,711 s
+   * - 117
+     - PASS
+     - 68,626
+     - 2,686 s
+   * - 118
+     - PASS
+     - 70,197
+     - 2,639 s
+   * - 119
+     - PASS
+     - 73,226
+     - 2,571 s
 
-Since the GDS is route-11's, the draws of seeds 101 to 111 on route-11's GDS count for 1.1 as well, sixteen draws in all, every one passing.
+Since the GDS is route-11's, the draws of seeds 101 to 111 on route-11's GDS count for 1.1 as well, twenty draws in all, every one passing.
 
-``scripts/drc_coverage.py`` places every window file of the sixteen draws on the die's grid of 22 by 35 windows and counts the windows that hold cells or wires::
+``scripts/drc_coverage.py`` places every window file of the twenty draws on the die's grid of 22 by 35 windows and counts the windows that hold cells or wires::
 
     $PYTHON_EXE scripts/drc_coverage.py run-12/build/gmm/6_final.gds run-12/build/signoff/gmm \
-        run-11/build/signoff/drc-1?? run-12/build/signoff/drc-11[2-5]
+        run-11/build/signoff/drc-1?? run-12/build/signoff/drc-11[2-9]
 
 .. list-table::
    :header-rows: 1
@@ -168,17 +184,20 @@ Since the GDS is route-11's, the draws of seeds 101 to 111 on route-11's GDS cou
    * - 112, 113, 114, 115
      - 4, 6, 6, 2
      - 418
+   * - 116, 117, 118, 119
+     - 6, 4, 6, 4
+     - 438
 
 ::
 
     die 212.652 x 343.440 um, 22 x 35 = 770 windows, 583 with cells or wires
-    covered 418 of 583 occupied windows (71.7%), and 0 empty windows
-    drc_coverage: FAIL coverage 71.7% is under 90%
+    covered 438 of 583 occupied windows (75.1%), and 0 empty windows
+    drc_coverage: FAIL coverage 75.1% is under 90%
 
-The sixteen draws cover 418 of the 583 occupied windows, 71.7% against the aim of 90% (525).
-Each draw favours dense windows, so the first four added 196 windows and the last four 18, and the windows still unchecked are the sparse ones beside the SRAMs and along the notch.
-At the last draws' rate of about five new windows a draw, 90% would take about twenty more draws, some twenty hours at four draws an hour, which this session did not have.
-Two files were not counted, since their few shapes lie on the notch's west edge and fit several windows alike (seed 111 ``window153``, seed 115 ``window152``), and 25 files held nothing but one stray filler cell, a few microns from any other shape; the script counts those as empty windows.
+The twenty draws cover 438 of the 583 occupied windows, 75.1% against the aim of 90% (525).
+Each draw favours dense windows, so the first four added 196 windows and the last four 20, and the windows still unchecked are the sparse ones beside the SRAMs and along the notch.
+At the last draws' rate of about five new windows a draw, 90% would take about eighteen more draws, four to five hours at four draws at a time, which this session did not have.
+Two files were not counted, since their few shapes lie on the notch's west edge and fit several windows alike (seed 111 ``window153``, seed 115 ``window152``), and 33 files held nothing but one stray filler cell, a few microns from any other shape; the script counts those as empty windows.
 Every draw passed, so no marker was found in a rule that sign-off judges.
 
 Not done

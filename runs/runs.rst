@@ -265,7 +265,7 @@ A record of each run that decided something is beside this table.
      - -5.2 at global route, 0
      - +2.2 (FF, slack check)
      - 0 (27.10%)
-     - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows, and on 4 further draws of 154
+     - 0 (router, both detailed routes); sign-off drc passed on 154 of 770 windows, and on 8 further draws of 154; 20 draws cover 438 of 583 occupied windows
      - 15,811.7 (sign-off)
      - ``route-12.rst``
    * - eco-2

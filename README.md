@@ -41,7 +41,7 @@ Every figure is of the full design at `LANES = 8`, from the sign-off run of rout
 | signal layers, notch and its keep-out, SLVT | M1 to M7, nothing in the notch or its 3 um strip, SLVT at most 35% | highest layer M7, nothing in the notch or the strip, 0.5% SLVT | `check_floorplan` on the final database |
 | static IR drop | at most 3% per rail | 1.36% (VDD), 1.43% (VSS), an estimate (SRAM power from the limits file) | sign-off |
 | routing | clean | 0 router violations in both detailed routes; routing check 6 of 6 items | stages, sign-off |
-| DRC and LVS | clean | pass; DRC on 154 of 770 windows, and on fifteen more draws of 154 (seeds 101 to 115), all passing; together they cover 418 of the 583 windows with cells or wires (71.7%) | sign-off, `--only drc --seed`, `scripts/drc_coverage.py` |
+| DRC and LVS | clean | pass; DRC on 154 of 770 windows, and on nineteen more draws of 154 (seeds 101 to 119), all passing; together they cover 438 of the 583 windows with cells or wires (75.1%) | sign-off, `--only drc --seed`, `scripts/drc_coverage.py` |
 | abstract | pins clear of obstructions, reachable from outside | `scripts/check_lef.py` passes; `make parent_test` passes | own steps |
 | power, workload at TT | reported | 86.4 mW, an estimate (typical-only SRAM views) | sign-off |
 
@@ -85,9 +85,9 @@ Closed: the specification and interface (`doc/`), the reference model, the full-
 Open, none of which the sign-off run of release 1.1 fails on:
 - the ECO's figures move in its route by more than the aim of 2 ps: in release 1.1 it times the nets it changes without wires (`[WARNING EST-0027] no estimated parasitics. Using wire load models.`), and setup fell from +20.0 to -1.7 ps and hold at FF from +6.0 to +2.8 ps, which the SLVT swaps of `5_5_eco_vt` mend for setup. Trial eco-2 (`runs/eco-2.rst`) estimated the changed nets from their placement instead, and did worse after the route (setup -4.4 ps, hold at FF -6.3 ps), so the flow keeps 1.1's ECO. The routed source that OpenROAD offers stopped with RSZ-0074;
 - hold at FF is +2.2 ps against 1.0's +3.1 ps, and setup at SS +20.2 ps against +20.9 ps (`runs/route-11.rst`);
-- DRC coverage: sixteen draws of 154 windows (the sign-off run's and seeds 101 to 115) all pass and cover 418 of the die's 583 windows with cells or wires, 71.7% against an aim of 90% (`scripts/drc_coverage.py`, `runs/route-12.rst`). Each draw favours dense windows, so the last four added 18 windows, and the sparse windows beside the SRAMs and along the notch stay unchecked;
+- DRC coverage: twenty draws of 154 windows (the sign-off run's and seeds 101 to 119) all pass and cover 438 of the die's 583 windows with cells or wires, 75.1% against an aim of 90% (`scripts/drc_coverage.py`, `runs/route-12.rst`). Each draw favours dense windows, so the last four added 20 windows, and the sparse windows beside the SRAMs and along the notch stay unchecked;
 - the cell count, 99,235 against the requirements' estimate of about 50,000 (`doc/plan.rst` gives the count by unit);
-- CI takes longer than its aim of 20 minutes: the landing CIs of commits `760850a` and `a05bd05` passed in 1,726 s and 1,767 s at 12 threads, most of it in global placement, and `.ci/run` on commit `49eedad` passed in 2,094 s beside seven DRC draws;
+- CI takes longer than its aim of 20 minutes: the landing CIs of commits `760850a`, `a05bd05` and `9faef42` passed in 1,726 s, 1,767 s and 1,871 s at 12 threads, most of it in global placement, and `.ci/run` on a clean clone of commit `93f65f7`, with an empty HOME, passed here in 1,851 s beside four DRC draws;
 - four mutants of the sample survive, and each changes nothing that the ports show: the reset value of a score slot that is always written before it is read, lane 5's stage-3 gate held open (its extra loads are never used), a compare in lane 1's word gate whose mutant is equivalent, and lane 0's address step held high (it moves only in cycles the lane does not read).
 
 ## Using the repository
