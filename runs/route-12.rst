@@ -196,7 +196,7 @@ Since the GDS is route-11's, the draws of seeds 101 to 111 on route-11's GDS cou
 
 The twenty draws cover 438 of the 583 occupied windows, 75.1% against the aim of 90% (525).
 Each draw favours dense windows, so the first four added 196 windows and the last four 20, and the windows still unchecked are the sparse ones beside the SRAMs and along the notch.
-At the last draws' rate of about five new windows a draw, 90% would take about eighteen more draws, four to five hours at four draws at a time, which this session did not have.
+At the last draws' rate of about five new windows a draw, 90% would take about eighteen more draws, four to five hours at four draws at a time, and they were not run.
 Two files were not counted, since their few shapes lie on the notch's west edge and fit several windows alike (seed 111 ``window153``, seed 115 ``window152``), and 33 files held nothing but one stray filler cell, a few microns from any other shape; the script counts those as empty windows.
 Every draw passed, so no marker was found in a rule that sign-off judges.
 
