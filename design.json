@@ -40,7 +40,8 @@
     "inc": [],
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=timing +seed=2", "+test=stress +seed=1", "+test=stress +seed=2",
-                 "+test=mix +seed=3", "+test=resets +seed=4", "+test=corners +seed=5"]
+                 "+test=mix +seed=3", "+test=resets +seed=4", "+test=corners +seed=5",
+                 "+test=held_read +seed=6"]
   },
   "spec": "doc/plan.rst",
   "model": "model/gmm_model.sv",

@@ -7,6 +7,7 @@ module gmm_dram
   input  int           latency,         // cycles from the AR handshake to the first R handshake
   input  int           ar_gap_percent,
   input  int           r_gap_percent,
+  input  logic         ar_hold,
   input  logic         r_hold,
 
   input  logic         arvalid,
@@ -96,7 +97,8 @@ module gmm_dram
         end
       end
 
-      arready <= random_below(rng, 100) >= ar_gap_percent;
+      // Draw the gap even while held, so that the hold leaves the random sequence as it was.
+      arready <= (random_below(rng, 100) >= ar_gap_percent) && !ar_hold;
     end
   end
 

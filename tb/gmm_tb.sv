@@ -114,13 +114,14 @@ module gmm_tb;
   int dram_latency;
   int ar_gap_percent;
   int r_gap_percent;
+  logic ar_hold;
   logic r_hold;
   logic [39:0] dram_raddr;
   int owed_beats;
 
   gmm_dram dram (
     .clk, .enable(dram_enable), .seed(dram_seed), .latency(dram_latency),
-    .ar_gap_percent, .r_gap_percent, .r_hold,
+    .ar_gap_percent, .r_gap_percent, .ar_hold, .r_hold,
     .arvalid(m_axi_arvalid), .arready(m_axi_arready), .arid(m_axi_arid), .araddr(m_axi_araddr), .arlen(m_axi_arlen),
     .rvalid(m_axi_rvalid), .rready(m_axi_rready), .rid(m_axi_rid), .rdata(m_axi_rdata), .rresp(m_axi_rresp),
     .rlast(m_axi_rlast), .raddr(dram_raddr), .owed_beats
@@ -136,6 +137,7 @@ module gmm_tb;
   int sen_gap_percent;
   int sen_pause [STREAMS];
   int score_stall_percent;
+  logic rready_reset_check;
   logic [63:0] test_rng;
   logic [63:0] feat_rng;
   logic [63:0] sen_rng;
@@ -150,6 +152,10 @@ module gmm_tb;
   longint lite_release_cycle;       // lite_clk edges before the release, or -1 once checked
   int cb_beats;                     // codebook beats of the current generation since the core reset
   int cb_bursts;
+  logic ar_carried;                 // a read offered across a core reset, until its handshake
+  logic [51:0] carried_fields;
+  longint carried_handshake;
+  int carried_beats;                // beats of the carried read not yet taken
 
   task automatic fail(input string reason);
     if (!finished) begin
@@ -604,6 +610,7 @@ module gmm_tb;
   always @(posedge clk) begin
     logic in_reset;
     logic settling;
+    logic carried_taken;
     int s;
 
     if (checks_on && !finished) begin
@@ -614,17 +621,36 @@ module gmm_tb;
       if (in_reset && cycle >= core_assert_cycle + 4) begin
         if (feat_tready || sen_tready || score_tvalid || feat_stream_ready != '0 || sen_stream_ready != '0)
           fail("a stream port is ready or valid while the core is in reset");
-        if (m_axi_arvalid) fail("m_axi_arvalid is set while the core is in reset");
+        if (m_axi_arvalid && !ar_carried) fail("m_axi_arvalid is set while the core is in reset");
+        if (rready_reset_check && m_axi_rready) fail("m_axi_rready is set while the core is in reset");
       end
       if (!in_reset && cb_beats < 80) begin
         if (feat_tready || sen_tready || score_tvalid || feat_stream_ready != '0 || sen_stream_ready != '0)
           fail("a stream port is ready or valid before the codebook has been read");
       end
-      if (!in_reset && cycle <= core_release_cycle + SWEEP_CYCLES && m_axi_arvalid)
+      if (!in_reset && cycle <= core_release_cycle + SWEEP_CYCLES && m_axi_arvalid && !ar_carried)
         fail($sformatf("m_axi_arvalid set %0d cycles after the core reset, during the cache sweep",
                        cycle - core_release_cycle));
       if (!in_reset && cycle >= core_release_cycle + 8 && cycle <= core_release_cycle + SWEEP_CYCLES - 8 && !m_axi_rready)
         fail("m_axi_rready is low during the cache sweep");
+
+      // READ CARRIED ACROSS A CORE RESET
+      // Every core reset clears held_ar, so a read offered across one is followed here instead.
+      carried_taken = 1'b0;
+      if (ar_carried) begin
+        if (!m_axi_arvalid || {m_axi_arid, m_axi_araddr, m_axi_arlen} != carried_fields)
+          fail({$sformatf("held read %s before m_axi_arready: ARVALID %0b ARID %0d ARADDR %h ARLEN %0d",
+                          m_axi_arvalid ? "changed" : "dropped", m_axi_arvalid, m_axi_arid, m_axi_araddr, m_axi_arlen),
+                $sformatf(", offered as ARID %0d ARADDR %h ARLEN %0d", carried_fields[51:48], carried_fields[47:8],
+                          carried_fields[7:0])});
+        if (m_axi_arready) begin
+          ar_carried = 1'b0;
+          carried_taken = 1'b1;
+          carried_handshake = cycle;
+          carried_beats = int'(carried_fields[7:0]) + 1;
+        end
+      end
+      if (m_axi_rvalid && m_axi_rready && carried_beats > 0 && m_axi_rid == carried_fields[51:48]) carried_beats--;
 
       if (in_reset) begin
         clear_core_state();
@@ -682,7 +708,7 @@ module gmm_tb;
           fail("AR request changed or dropped before m_axi_arready");
         held_ar = m_axi_arvalid && !m_axi_arready;
         held_ar_fields = {m_axi_arid, m_axi_araddr, m_axi_arlen};
-        if (m_axi_arvalid && m_axi_arready) check_read_request();
+        if (m_axi_arvalid && m_axi_arready && !carried_taken) check_read_request();
 
         // READ DATA
         if (m_axi_rvalid && m_axi_rready && m_axi_rid == generation && in_codebook(dram_raddr)) cb_beats++;
@@ -1827,6 +1853,100 @@ module gmm_tb;
     check_idle();
   endtask
 
+  // In the first round m_axi_arready rises halfway through the sweep. In the second, START is
+  // written during the sweep and m_axi_arready rises 200 cycles after it, so that the beats of the
+  // held read come back while the codebook loads.
+  task automatic run_held_read();
+    longint start;
+    longint scores_before;
+    logic [3:0] old_generation;
+
+    rready_reset_check = 1'b1;
+    start_core(4'd8);
+    for (int round = 0; round < 2; round++) begin
+      // READS QUEUED
+      scores_before = scores_seen;
+      for (int s = 0; s < STREAMS; s++) begin
+        push_frame(s, random_vector(test_rng, 2));
+        push_distinct_list(s, 40, 1'b1);
+      end
+      start = cycle;
+      while (scores_seen < scores_before + 16) begin
+        step();
+        if (cycle - start > 20000) fail("no scoring before the held read");
+      end
+
+      // READ HELD BY ARREADY
+      ar_hold = 1'b1;
+      start = cycle;
+      while (!(m_axi_arvalid && !m_axi_arready)) begin
+        step();
+        if (cycle - start > 5000) fail("no read offered against a low m_axi_arready");
+      end
+      if (m_axi_arid != generation) fail($sformatf("held read has ARID %0d, expected %0d", m_axi_arid, generation));
+      old_generation = generation;
+      carried_fields = {m_axi_arid, m_axi_araddr, m_axi_arlen};
+      ar_carried = 1'b1;
+      wait_cycles(8);
+
+      // CORE RESET
+      #(period_ns * 0.3);
+      core_assert_cycle = cycle;
+      rst_n = 1'b0;
+      $display("held_read: read of ARID %0d at %h, ARLEN %0d, held over the core reset at cycle %0d", old_generation,
+               carried_fields[47:8], carried_fields[7:0], core_assert_cycle);
+      wait_cycles(6);
+      @(posedge lite_clk);
+      lite_settle();
+      core_release_cycle = cycle;
+      rst_n = 1'b1;
+      generation = generation + 4'd1;
+      expect_read(REG_STATUS, status_value(1'b1, 1'b0, 1'b0, 4'h0));
+
+      // RELEASE OF THE HELD READ
+      if (round == 0) begin
+        while (cycle < core_release_cycle + SWEEP_CYCLES / 2) step();
+      end else begin
+        write_register(REG_SHIFT, 32'd3);
+        core_shift = 4'd3;
+        write_register(REG_CTRL, 32'd1);
+        while (cycle < core_release_cycle + SWEEP_CYCLES + 200) step();
+      end
+      ar_hold = 1'b0;
+      start = cycle;
+      while (ar_carried) begin
+        step();
+        if (cycle - start > 100) fail("held read not taken once m_axi_arready rose");
+      end
+      while (carried_beats > 0) begin
+        step();
+        if (cycle - start > dram_latency + 400) fail($sformatf("%0d beats of the held read not taken", carried_beats));
+      end
+      $display("held_read: held read taken at cycle %0d, %0d cycles after the reset release", carried_handshake,
+               carried_handshake - core_release_cycle);
+
+      // RESTART
+      if (round == 0) begin
+        while (cycle < core_release_cycle + SWEEP_CYCLES) step();
+        if (owed_beats != 0) fail($sformatf("%0d beats still owed at the end of the cache sweep", owed_beats));
+        expect_read(REG_EVENTS, 32'h0);
+        start_core(4'd8);
+      end else begin
+        wait_running("START written during the sweep");
+      end
+
+      // NEXT FRAME
+      for (int s = 0; s < STREAMS; s++) begin
+        push_frame(s, random_vector(test_rng, 2));
+        push_distinct_list(s, 24, 1'b1);
+      end
+      wait_quiet(40000, "frame after the held read");
+      check_counters(1'b1);
+      expect_read(REG_EVENTS, 32'h0);
+    end
+    check_idle();
+  endtask
+
   // MAIN
   initial begin
     rst_n = 1'b0;
@@ -1837,12 +1957,14 @@ module gmm_tb;
     finished = 1'b0;
     dram_enable = 1'b0;
     r_hold = 1'b0;
+    ar_hold = 1'b0;
     ar_gap_percent = 0;
     r_gap_percent = 0;
     feat_gap_percent = 0;
     sen_gap_percent = 0;
     sen_pause = '{0, 0, 0, 0};
     score_stall_percent = 0;
+    rready_reset_check = 1'b0;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
@@ -1872,6 +1994,10 @@ module gmm_tb;
     core_release_cycle = 0;
     lite_assert_cycle = 0;
     lite_release_cycle = -1;
+    ar_carried = 1'b0;
+    carried_fields = '0;
+    carried_handshake = -1;
+    carried_beats = 0;
     for (int s = 0; s < STREAMS; s++) begin
       feature_queue[s].delete();
       sen_queue[s].delete();
@@ -1926,6 +2052,7 @@ module gmm_tb;
       "mix": run_stress(1'b1);
       "resets": run_resets();
       "corners": run_corners();
+      "held_read": run_held_read();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
