@@ -9,6 +9,7 @@ module axi_rd
   input  logic             scan_en,
   input  logic             drain,
   input  logic [GEN_W-1:0] generation,
+  input  logic             generation_restart,
 
   // HEADER REQUESTS
   input  logic             hdr_req_valid,
@@ -190,25 +191,35 @@ module axi_rd
     .q       (prefer_gauss)
   );
 
-  reg_bank #(.WIDTH(1)) u_arvalid (
+  // A core reset must not withdraw or change a request that waits for ARREADY,
+  // because the DRAM controller keeps running through it.  The request keeps
+  // its own generation, so its beats are dropped like any others owed from
+  // before the reset.  A reset that restarts the generation withdraws it,
+  // since the controller's port is reset with the block then.
+  logic                   ar_held;
+  logic [GEN_W-1:0]       ar_generation;
+
+  assign ar_held = m_axi_arvalid && !m_axi_arready && !generation_restart;
+
+  reg_bank #(.WIDTH(1), .RESET(1'b0)) u_arvalid (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .load    (issue || m_axi_arready),
-    .d       (issue),
+    .d       (rst ? ar_held : issue),
     .q       (m_axi_arvalid)
   );
 
-  reg_bank #(.WIDTH(BEAT_ADDR_W + 2), .RESET(1'b0)) u_ar (
+  reg_bank #(.WIDTH(BEAT_ADDR_W + 2 + GEN_W), .RESET(1'b0)) u_ar (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .load    (issue),
-    .d       ({issue_addr, issue_type}),
-    .q       ({ar_addr, ar_type})
+    .d       (rst ? {ar_addr, ar_type, ar_generation} : {issue_addr, issue_type, generation}),
+    .q       ({ar_addr, ar_type, ar_generation})
   );
 
-  assign m_axi_arid = generation;
+  assign m_axi_arid = ar_generation;
   assign m_axi_araddr = {ar_addr, 5'd0};
   assign m_axi_arlen = (ar_type == BURST_CODEBOOK) ? 8'd15 : (ar_type == BURST_GAUSSIAN) ? 8'd2 : 8'd1;
 

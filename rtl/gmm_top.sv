@@ -96,6 +96,7 @@ module gmm_top
   logic [ADDR_W-1:0]        cfg_cb_base;
   logic [3:0]               cfg_score_shift;
   logic [GEN_W-1:0]         generation;
+  logic                     generation_restart;
   logic                     cb_load_start;
   logic                     cb_load_done;
   logic                     sweep_active;
@@ -374,6 +375,7 @@ module gmm_top
     .cfg_cb_base     (cfg_cb_base),
     .cfg_score_shift (cfg_score_shift),
     .generation      (generation),
+    .generation_restart (generation_restart),
     .cb_load_start   (cb_load_start),
     .cb_load_done    (cb_load_done),
     .sweep_active    (sweep_active),
@@ -431,6 +433,7 @@ module gmm_top
     .cfg_cb_base          (cfg_cb_base),
     .cfg_score_shift      (cfg_score_shift),
     .generation           (generation),
+    .generation_restart   (generation_restart),
     .drain                (sweep_active),
     .gaussian_scored      (gaussian_scored),
     .read_error           (read_error),

@@ -34,6 +34,7 @@ module regs
   output logic [ADDR_W-1:0]   cfg_cb_base,
   output logic [3:0]          cfg_score_shift,
   output logic [GEN_W-1:0]    generation,
+  output logic                generation_restart,
   output logic                cb_load_start,
   input  logic                cb_load_done,
 
@@ -94,6 +95,7 @@ module regs
   logic                 cmd_pending;
   logic                 cmd_request;
   logic [GEN_W-1:0]     generation_copy;
+  logic                 copy_cleared;
   logic                 clear_toggle;
   logic [2:0]           clear_mask;
 
@@ -356,12 +358,14 @@ module regs
 
   // GENERATION COPY
   // Copied only while the core is out of reset, since the core loads copy + 1
-  // in every cycle of its reset.
+  // in every cycle of its reset.  copy_cleared stays set from this block's
+  // reset until the first copy after it, and a core reset in that time
+  // restarts the generation, which the read master must know.
   logic copy_clk;
 
   clock_gate u_copy_cg (
     .clk         (lite_clk),
-    .enable      ((~rst & (generation_copy != generation)) | lite_rst),
+    .enable      ((~rst & ((generation_copy != generation) | copy_cleared)) | lite_rst),
     .test_enable (scan_en),
     .gclk        (copy_clk)
   );
@@ -369,10 +373,14 @@ module regs
   always_ff @(posedge copy_clk) begin
     if (lite_rst) begin
       generation_copy <= '0;
+      copy_cleared <= 1'b1;
     end else begin
       generation_copy <= generation;
+      copy_cleared <= 1'b0;
     end
   end
+
+  assign generation_restart = copy_cleared;
 
   // READ CHANNEL
   logic        ar_take;
