@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed before any design work by reviewers who had no part in it and saw only the requirements and the plan.
 They worked concrete cases through it and reported the faults below, each with a failing case.
-A second reading of the plan added cases C1 to C4.
+A second reading of the plan added cases C1 to C4, and case C5 was found in the built design.
 Each row gives the fix that the specification now carries and the test or run that covers it.
 The status column says what has been run, and is updated as runs come in.
 
@@ -110,7 +110,7 @@ The status column says what has been run, and is updated as runs come in.
    * - C3
      - Both resets together clear the reset generation and its copy, so reads owed from before the reset carry the current generation and are taken as new data.
      - high
-     - After the release of ``rst_n``, RREADY is held high and every R beat is dropped during the 2,048-cycle sweep, with no read issued.  The integration notes require the DRAM controller to return accepted reads within that time.
+     - After the release of ``rst_n``, RREADY is held high and every R beat is dropped during the 2,048-cycle sweep, with no read issued.  The integration notes require the DRAM controller to return accepted reads within that time, and to reset its AXI port whenever the two resets overlap.
      - bench run with both resets together and owed beats
      - passes: bench ``resets`` run with 108 beats owed
    * - C4
@@ -119,3 +119,9 @@ The status column says what has been run, and is updated as runs come in.
      - Two plain flip-flops follow each synchroniser, and only their output resets logic and enables clock gates.
      - structure of ``reset_sync``; timing of the reset paths at sign-off
      - passes: the reset flip-flops to every synchronous reset and clock-gate enable are ordinary timed paths, met in both modes at every corner in the release run of ``v1.0`` (run route-9) and in run route-10
+   * - C5
+     - A read waits for ARREADY when ``rst_n`` acts alone.  The core reset clears ARVALID, reloads ARADDR and ARLEN from the next request and advances ARID, so the read is withdrawn and changed, which AXI forbids, while the DRAM controller keeps running.
+     - medium
+     - A read offered at a core reset stays offered with its fields and its own generation until ARREADY, and its beats are dropped.  When the two resets overlap, which the core cannot tell from power-up, the read is withdrawn and the integration notes require the DRAM port's reset with them.
+     - bench ``held_read`` run
+     - passes: bench ``held_read`` run on the RTL, which fails on the RTL before the fix (ARVALID dropped at the edge at which the reset acts)

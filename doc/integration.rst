@@ -604,13 +604,22 @@ Resets
 ------
 
 ``rst_n`` resets the core on ``clk`` and ``lite_rst_n`` the register block on ``lite_clk``.
-Either may be asserted alone, or both together, at any time.
+At power-up both resets and the DRAM port's own AXI reset (the controller's interface reset) must be asserted together.
+After that, either reset may be asserted alone at any time.
 Each is released through a synchroniser inside the block, and ``interface.rst`` gives what each reset does.
+A reset acts at the third rising edge of its clock after the pin falls, and each pin must stay low until after that edge.
 The stream partners on ``feat_``, ``sen_`` and ``score_`` must share ``rst_n``, and the AXI4-Lite master must share ``lite_rst_n``.
 
 After every release of ``rst_n`` the block sweeps both score caches invalid for 2,048 ``clk`` cycles, and during that sweep it takes and drops every R beat and issues no read.
-The DRAM controller does not reset with the block, so it must return every read that it accepted within those 2,048 cycles of the release.
-Beats that come later carry an older reset generation on ``m_axi_rid`` and are dropped too, unless both resets were asserted together, since the generation then restarts and such a beat may carry the current one and be taken as data.
+The DRAM controller does not reset with ``rst_n`` alone.
+A read that the block is offering when ``rst_n`` acts stays offered until it is taken, as AXI requires.
+The controller must return every read that it accepted before the release, and accept and return a read held offered over the reset, within those 2,048 cycles of the release, so that the drain takes all their beats.
+Beats that come later carry an older reset generation on ``m_axi_rid`` and are dropped too, as long as fewer than 16 core resets have acted since their read was issued.
+
+Whenever the two resets overlap, in either order, the DRAM port's own AXI reset must be asserted with them, as at power-up.
+``interface.rst`` gives the exact condition, which is also the one under which the reset generation restarts from 1.
+The block cannot tell an overlap from power-up, so it withdraws a read that it is offering, and the reset of the port is what makes that withdrawal legal under AXI.
+The reset of the port also ensures that no read from before the reset returns with the restarted generation, which the block would take as data.
 
 Port budgets
 ------------

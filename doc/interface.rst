@@ -278,6 +278,8 @@ Register interface (AXI4-Lite slave, ``lite_clk``)
 
 The slave takes one write (address and data, in either order or together) and one read at a time.
 A write is answered on B in the cycle after both its address and data are taken, and a read on R in the cycle after its address is taken.
+A write takes effect at the ``lite_clk`` edge that takes the later of its address and data.
+A read taken at that edge returns the value before the write, and one taken at a later edge the new value.
 ``s_axil_wstrb`` is honoured byte by byte on read-write registers.
 Bits ``[1:0]`` of an address are ignored.
 
@@ -315,13 +317,14 @@ Each of the four streams (``tid``) moves through IDLE, LOAD, CODE, SCORE and DRA
      - 0
 
 A list that ends during CODE goes to DRAIN at once, and the coarse pass still completes.
-A stream leaves DRAIN when all of these hold: its list's last ID is in, it has sent as many scores as it accepted IDs, no senone of the stream is in flight, and no score-cache fill of the stream is waiting.
+A stream leaves DRAIN when all of these hold: its list's last ID is in, it has sent as many scores as it accepted IDs, no tracker entry of the stream is live, no score-cache fill of the stream is waiting, and its coarse pass has chosen its codeword.
+A stream leaves DRAIN within two ``clk`` cycles once these conditions hold.
 Its frame epoch (12 bits, zero after a core reset) then advances by one, modulo 4096.
 
 A partner offers a beat for stream ``s`` only while bit ``s`` of that port's ready vector is set.
 Each port is a single AXI4-Stream and blocks at its head, so the ready vector is what lets a partner choose a beat that will move.
-A bit falls only in the cycle in which its own port takes the beat that ends the state (the fifth feature beat, or the ID with ``sen_tlast``).
-It rises when the stream enters the state in which the port takes beats again.
+The ready vectors are registers.
+A bit falls at the ``clk`` edge at which its own port takes the beat that ends the state (the fifth feature beat, or the ID with ``sen_tlast``), and rises at the edge at which the stream enters a state that takes beats.
 ``feat_tready`` and ``sen_tready`` do not depend on the ready vectors.
 
 A beat offered against a clear bit is taken in its turn and discarded.
@@ -341,6 +344,7 @@ A score is bit-exact against the scoring model of the specification, computed wi
 
 The score of a senone that is requested again in the same frame is the same value, unless a read error hit one of its fetches.
 Whether it comes from the cache (bit 48) or from the in-flight senone depends on timing.
+A senone's fill is written at the latest one ``clk`` cycle after its first score beat is valid on ``score_tdata``, so a repeat accepted later hits unless another senone replaced the entry.
 
 When an ID hits in the score cache and nothing else contends, its score beat is valid on ``score_tdata`` within seven ``clk`` cycles of the cycle in which ``sen_`` took the ID.
 ``score_tready`` is never required to wait for an input port.
@@ -438,7 +442,7 @@ Unused bits read as zero and ignore writes.
      - GAUSSIANS
      - RO
      - 0
-     - Gaussians scored by the lanes
+     - Gaussian records scored by the lanes.  Codewords of the coarse pass are not counted.
 
 Counters are kept in the core domain, count modulo 2^32, and clear on a core reset.
 A read of an offset that is not in the table, or a write to an offset other than CTRL and the RW registers, is answered with SLVERR and has no effect.
@@ -447,24 +451,30 @@ All other accesses are answered with OKAY.
 STATUS
 ~~~~~~
 
-- CORE_RESET is 1 from the assertion of ``rst_n`` until the cache sweep after its release has ended.
+- CORE_RESET is 1 from the edge at which ``rst_n`` acts, two to three ``clk`` cycles after the pin falls, until the cache sweep after its release has ended.
 - CMD_PENDING is 1 from a write of START until the core has taken the command.
 - RUNNING is 1 once the core has completed a start command, and 0 after a core reset.
-- GENERATION is the core's current reset generation, which is the value on ``m_axi_arid``.
+- GENERATION is the core's current reset generation, which every read issued after the reset carries on ``m_axi_arid``.
 - Bit ``8+s`` is 1 while stream ``s`` is IDLE and the core is running.
+
+A read of STATUS or of a counter returns the value sampled at the ``lite_clk`` edge that takes the read's address, and a counter counts its event within two ``clk`` cycles.
 
 Start command
 ~~~~~~~~~~~~~
 
 A write of 1 to CTRL bit 0 sets CMD_PENDING.
-The register block holds the command until the core takes it, so a command is never lost or taken twice.
+The register block holds the command until the core takes it, so a command is never taken twice, and only a reset can lose it (below).
 The core takes it only when it is out of reset and its cache sweep is over, so a command written during a core reset is carried out after it.
+A stopped core takes a pending START within three ``clk`` cycles of its write or of the end of the sweep, whichever is later.
 When a stopped core takes START it copies HDR_BASE, GAU_BASE, CB_BASE and SCORE_SHIFT into its own registers, reads the codebook from DRAM (80 beats, in five bursts of 16), and then sets RUNNING.
+RUNNING rises four ``clk`` cycles after the last codebook beat is taken.
 The stream ready vectors and ``sen_tready`` and ``feat_tready`` stay low until RUNNING.
 A START taken while the core is already running is acknowledged and has no effect, so later writes to the base registers do not reach a running core.
 A write of 0 to CTRL bit 0, or a write with ``s_axil_wstrb[0]`` low, does nothing.
 A read of CTRL returns 0.
 A START written while the codebook is loading is taken after the load and has no effect.
+A START written within a few cycles of the assertion of either reset is either carried out (after the sweep, for ``rst_n``) or lost.
+Both outcomes are correct, and STATUS shows which.
 
 Events
 ~~~~~~
@@ -473,6 +483,7 @@ The core holds each event until it is read.
 A read of EVENTS returns the held bits and clears exactly those bits.
 An event raised in the same cycle as the clear stays set.
 The core's event bits are cleared by a core reset, not by ``lite_rst_n``.
+The bits are cleared at the ``lite_clk`` edge that takes the read's address, so those read by an access that ``lite_rst_n`` drops are lost.
 
 Resets
 ------
@@ -483,19 +494,22 @@ Resets
    * - reset
      - what it does alone
    * - ``rst_n``
-     - Stops the core: every stream goes to IDLE, the tracker, buffers, queues, counters, events and epochs clear, RUNNING clears, and the reset generation advances by one.  After release, both score caches are swept invalid (2,048 cycles).  During the sweep ``m_axi_rready`` is 1, every R beat is taken and dropped, and no read is issued.  The ready outputs of ``feat_``, ``sen_`` and ``score_`` (``score_tvalid``) are 0 from the moment the core's logic is reset until the core runs again after a START.  The register block keeps its contents and answers accesses, and STATUS shows CORE_RESET.
+     - Stops the core: every stream goes to IDLE, the tracker, buffers, queues, counters, events and epochs clear, RUNNING clears, and the reset generation advances by one, modulo 16.  ``m_axi_rready`` is 0 while the core is in reset.  After release, both score caches are swept invalid (2,048 cycles).  During the sweep ``m_axi_rready`` is 1 and every R beat is taken and dropped, raising no event.  A read that is offered and not taken at the edge at which ``rst_n`` acts stays offered, with ``m_axi_arid``, ``m_axi_araddr`` and ``m_axi_arlen`` unchanged, through the reset and the sweep until the edge at which ``m_axi_arready`` is high, as AXI requires.  It carries the old reset generation, and its beats are taken and dropped like those of any other read owed from before the reset, raising no event.  No other read is offered during the reset or the sweep.  The ready outputs of ``feat_``, ``sen_`` and ``score_`` (``score_tvalid``) are 0 from the moment the core's logic is reset until the core runs again after a START.  The register block keeps its contents and answers accesses, and STATUS shows CORE_RESET.
    * - ``lite_rst_n``
      - Resets the register block: the base registers, SCORE_SHIFT and a pending command clear, and the AXI4-Lite slave drops any access in progress.  ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 while the block is in reset.  Scoring goes on undisturbed with the settings that the core copied at its last start.  Events and counters are kept, since they live in the core.
    * - both
-     - As both of the above.  The reset generation restarts from 1, so it may equal that of reads still owed from before the reset.  The sweep drain is what keeps those beats out.
+     - As both of the above, when the two resets overlap, in either order.  They overlap when ``lite_rst_n`` acts at least two ``clk`` cycles before the edge at which the release of ``rst_n`` takes effect, and the release of ``lite_rst_n`` takes effect no earlier than the edge at which ``rst_n`` acts.  The reset generation then restarts from 1, so it may equal that of reads still owed from before the reset.  The core cannot tell this case from power-up, so it withdraws a read that it is offering.  ``m_axi_arvalid`` falls while the core is in reset, at the later of the edge at which ``rst_n`` acts and the ``clk`` edge after the one at which ``lite_rst_n`` acts.  The DRAM port's own AXI reset must be asserted with the two resets whenever they overlap, as at power-up, so that the withdrawal is legal and no read from before the reset can return with generation 1.
 
-The DRAM controller does not reset with the block.
-It must return every read that it accepted within 2,048 cycles of the release of ``rst_n``, so that the drain during the sweep takes them all.
-Beats that come later carry an older reset generation in ``m_axi_rid`` (when only ``rst_n`` was asserted) and are also taken and dropped.
+The DRAM controller does not reset with ``rst_n`` alone.
+It must return every read that it accepted before the release of ``rst_n``, and accept and return a read held offered over the reset, within 2,048 cycles of that release, so that the drain during the sweep takes all their beats.
+Beats that come after the sweep carry an older reset generation in ``m_axi_rid`` and are also taken and dropped, as long as fewer than 16 core resets have acted since their read was issued.
 
 Every synchroniser output passes two more flip-flops before it resets any logic or enables any clock gate, so a reset reaches all registers of a domain in the same cycle, at assertion as at release.
-A release therefore takes effect at the fifth rising edge of the domain's clock after the reset pin rises (with the pin meeting setup to the first edge).
-``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 up to that edge and 1 after it, so the first access after ``lite_rst_n`` is taken at the sixth rising edge of ``lite_clk``.
+Assertion therefore takes effect at the third rising edge of the domain's clock after the pin falls, which is the edge at which the reset acts.
+A release takes effect at the fifth rising edge of the domain's clock after the reset pin rises (with the pin meeting setup to the first edge).
+Each reset pin must stay low until after the third rising edge of its domain's clock after it falls.
+A pin released earlier still resets the domain, but a port can take a transfer before the edge at which the reset acts and then lose it.
+``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` are 0 from the edge at which ``lite_rst_n`` acts up to the edge at which its release takes effect, and 1 after it, so the first access after ``lite_rst_n`` is taken at the sixth rising edge of ``lite_clk``.
 
 Where requests meet
 -------------------
@@ -589,9 +603,11 @@ Where a row says that the order is free, any order is correct and a testbench mu
    * - an R beat with an error response, or with RLAST out of place
      - the senone it belongs to gets score ``-524288`` with bit 49 set, READ_ERROR is raised, and the result is not written to the cache.  Beats are counted by ARLEN, not by RLAST.  A codebook beat with an error is written all the same and only raises READ_ERROR.
    * - an R beat with an ``m_axi_rid`` that is not the current generation
-     - taken and dropped
+     - taken and dropped, raising no event
    * - an R beat during the sweep after a core reset
-     - taken and dropped, and no read is issued
+     - taken and dropped, raising no event, and no read is issued
+   * - a read offered when ``rst_n`` acts alone
+     - stays offered until it is taken, and its beats are dropped
 
 .. list-table:: Ports and registers
    :header-rows: 1
