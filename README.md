@@ -9,7 +9,10 @@ It is one flat ASAP7 macro (level `gmm`, top `gmm_top`) with eight SRAMs, built 
 
 The picture is the final layout of run route-11 (RTL of commit `a49a799`, flow of commit `b61280b`), which the release run route-12 repeated exactly; it is routed on M2 to M7 with the power grid up to M9. The notch is the empty north-east quarter.
 
-**Status: signed off at level `gmm` as release 1.1, tag `v1.1` (commit `9faef42`). Release 1.0 is tag `v1.0` (commit `0e26f20`).**
+**Status: the RTL of main (commit `697b8a9`) is not signed off yet; its release run route-13 is under way.**
+Commit `697b8a9` changes the read master so that a read waiting for `m_axi_arready` stays offered, unchanged, across a core reset (`doc/interface.rst`, Resets), and commit `f4f3c23` adds the bench run `held_read` that fails without it.
+The last signed-off design is release 1.1, tag `v1.1` (commit `9faef42`), and release 1.0 is tag `v1.0` (commit `0e26f20`); both withdraw such a read at a core reset.
+The rest of this section and the tables below describe release 1.1.
 Run route-12 (`runs/route-12.rst`) ran `make signoff THREADS=12 SIGNOFF_FLAGS="--release -j 14"` once, in a clean clone of `9faef42` with no build folder.
 Its sign-off run ended `SIGNOFF PASS gmm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`, and the project's own checks passed (`10 passed, 0 failed`), in 3 hours 39 minutes.
 It repeated run route-11 (`runs/route-11.rst`, the `--record` run of the same flow) exactly: the same extracted SPEF, final netlist and GDS.
