@@ -127,8 +127,27 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.stamp
 $(BUILD_DIR)/5_4_eco_route.stamp: $(BUILD_DIR)/5_3_eco.odb flow/eco_route.tcl FORCE
 	$(call stamp,$(BUILD_DIR)/5_3_eco.odb flow/eco_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_ROUTE))
 
+# The incremental route can stop on a pin of a cell that the ECO left alone,
+# for which the router finds no access point (DRT-1231 in run route-13). The
+# stage then routes every signal net again from its guides, as ECO_ROUTE=full
+# does, and logs that route as 5_4_eco_route_full.
 $(BUILD_DIR)/5_4_eco_route.odb: $(BUILD_DIR)/5_4_eco_route.stamp
-	$(call run_openroad,5_4_eco_route,flow/eco_route.tcl,$(BUILD_DIR)/5_3_eco.odb)
+	@echo "5_4_eco_route"
+	@if INPUT_DB=$(BUILD_DIR)/5_3_eco.odb OUTPUT_DB=$@ \
+	    /usr/bin/time -f '5_4_eco_route %e s %M kB' -o $(LOG_DIR)/5_4_eco_route.time \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_route.tcl > $(LOG_DIR)/5_4_eco_route.log 2>&1; then \
+	  cat $(LOG_DIR)/5_4_eco_route.time; \
+	elif [ "$(ECO_ROUTE)" = incremental ] && grep "ERROR DRT-1231" $(LOG_DIR)/5_4_eco_route.log; then \
+	  cat $(LOG_DIR)/5_4_eco_route.time; \
+	  echo "5_4_eco_route: the incremental route stopped on a pin without access point, so every signal net is routed again"; \
+	  INPUT_DB=$(BUILD_DIR)/5_3_eco.odb OUTPUT_DB=$@ ECO_ROUTE=full \
+	    /usr/bin/time -f '5_4_eco_route_full %e s %M kB' -o $(LOG_DIR)/5_4_eco_route_full.time \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_route.tcl > $(LOG_DIR)/5_4_eco_route_full.log 2>&1 \
+	    || { tail -n 20 $(LOG_DIR)/5_4_eco_route_full.log; exit 1; }; \
+	  cat $(LOG_DIR)/5_4_eco_route_full.time; \
+	else \
+	  tail -n 20 $(LOG_DIR)/5_4_eco_route.log; exit 1; \
+	fi
 
 $(BUILD_DIR)/5_5_eco_vt.stamp: $(BUILD_DIR)/5_4_eco_route.odb flow/eco_vt.tcl $(BACKEND_INPUTS) FORCE
 	$(call stamp,$(BUILD_DIR)/5_4_eco_route.odb flow/eco_vt.tcl $(BACKEND_INPUTS),$(BACKEND_SETTINGS) $(ECO_VT_HOLD_TARGET) $(ECO_VT_SETUP_MARGIN))

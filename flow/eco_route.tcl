@@ -11,8 +11,8 @@ proc signal_net {net} {
 # The ECO stage destroyed the wires of the nets it changed and kept every
 # other wire as the router left it, so the router completes only those nets.
 # ECO_ROUTE=full destroys every signal wire first and routes the whole design
-# again from the guides, as runs route-3 to route-10 did. It is never taken
-# on its own.
+# again from the guides, as runs route-3 to route-10 did. The make rule takes
+# it when the incremental route stops on a pin without access point.
 set open_nets 0
 foreach net [$block getNets] {
   if {[signal_net $net] && [$net getWire] eq "NULL"} {
