@@ -124,4 +124,4 @@ The status column says what has been run, and is updated as runs come in.
      - medium
      - A read offered at a core reset stays offered with its fields and its own generation until ARREADY, and its beats are dropped.  When the two resets overlap, which the core cannot tell from power-up, the read is withdrawn and the integration notes require the DRAM port's reset with them.
      - bench ``held_read`` run
-     - passes: bench ``held_read`` run on the RTL, which fails on the RTL before the fix (ARVALID dropped at the edge at which the reset acts)
+     - passes: bench ``held_read`` run on the RTL and on the synthesized and final netlists of run route-13.  It fails on the RTL before the fix, where ARVALID falls at the edge at which the reset acts

@@ -12,6 +12,8 @@ Route-9 repeated route-8's figures exactly.
 Release 1.1 (tag ``v1.1``, commit ``9faef42``) was built and signed off by run route-12 (``runs/route-12.rst``) in one ``make signoff`` with ``--release``, and it repeated run route-11 (``runs/route-11.rst``) exactly, so route-11's figures are 1.1's.
 Its views differ from ``v1.0``'s in the abstract, whose pins are now clear of obstructions (below), and in the netlist, SPEF and timing models of a layout with 1,599 hold buffers instead of 5,820.
 Where a figure below is route-11's, and so 1.1's, it says so; the others remain ``v1.0``'s.
+Run route-13 (``runs/route-13.rst``) built the RTL of ``697b8a9``, which holds a read over a core reset (Resets, below), with the flow of ``9dba43b``, and it is not signed off, since its release run failed the record check on the wire length.
+Its sign-off figures (static drop 1.32% and 1.24%, clock-pin slew 36.9 ps, workload power 86.1 mW) are in that record, and the figures below are not yet updated to it.
 
 Deliverables
 ------------

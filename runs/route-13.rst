@@ -60,3 +60,88 @@ The ECO route of those nets then stopped after five minutes, at 40% of its first
 The flop and every cell within 2 um of it are unchanged by the ECO (none is among its 588 cells), so the router found no access on the kept wires to a pin that the full route of ``5_2_route`` had reached.
 The make rule of ``5_4_eco_route`` now routes every signal net again from its guides (``ECO_ROUTE=full``, as routes 3 to 10 did) when the incremental route fails with DRT-1231, and only then (``9dba43b``).
 No stage input before ``5_4_eco_route`` changed, so the same clone, moved to ``9dba43b``, ran the same command again at 16:08, and the stamps kept every stage up to ``5_3_eco``.
+
+Second attempt: the full route after the ECO
+--------------------------------------------
+
+The incremental route stopped at the same pin after 582 s, and the rule then routed every signal net again in 4,124 s at 39.0 GB, with 31,677, 5,019, 3,854, 126, 5, 2, 2 and 0 violations in its iterations and no unrouted net.
+Routing everything again moved the ECO's figures further than route-11's incremental route had:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO, before its route
+     - after the full route
+     - after ``5_5_eco_vt``
+   * - setup at SS
+     - +20.0 ps
+     - -37.6 ps
+     - +21.0 ps
+   * - hold at FF
+     - +6.0 ps
+     - +3.5 ps
+     - +3.5 ps
+
+``5_5_eco_vt`` swapped 25 cells to SLVT over nine rounds, with every footprint, pin and wire kept, and left hold at FF as it was::
+
+    eco_vt: setup round 9, 0 paths under 20 ps, worst 21.0 ps, 0 cells to SLVT
+    eco_vt: 25 cells swapped to SLVT for setup, worst hold 3.5 ps before and 3.5 ps after
+    cells 104008: LVT 103471, SLVT 537 (0.5%), RVT 0
+
+The layout steps of the second attempt took 5,924 s: the failed incremental route, the full route, 408 s of ``5_5_eco_vt``, 295 s of ``6_final``, 22 s of GDS and the views.
+
+Sign-off
+--------
+
+The sign-off run took 3,094 s with ``-j 14``, four DRC draws beside it, and ended::
+
+    PASS  gatesim      16 of 16 items passed, 1083 s
+    PASS  mutants      2 of 2 items passed, 1443 s
+    PASS  slack        42 of 42 items passed, 1583 s
+    PASS  drc          3 of 3 items passed, 1596 s
+    PASS  routing      6 of 6 items passed, 3000 s
+    PASS  ir           2 of 2 items passed, 3080 s
+    FAIL  record       18 of 19 items passed, 0 s
+            fail wire_length_um: 9.1071e+05, recorded as 9.4246e+05 (within 1.88e+04)
+    figures: ... synth_cells=99226 cell_area_um2=15739 wire_length_um=9.1071e+05 power_mw=86.147 period_ns=1 setup_slack_ns=0.021027 hold_slack_ns=0.003493 ...
+    SIGNOFF FAIL gmm (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but the record passed, the ``held_read`` run on both netlists among them.
+The record check compares the run's figures with ``runs/signoff.csv``, which route-11 wrote, and the wire length is 3.4% under it, outside the 2% bound.
+The shorter wiring comes before the ECO: route-13's detailed route at ``5_2_route`` already ended at 910,394 um (``Total wire length`` in its log), and the full route after the ECO at 910,706 um, 31,752 um under route-11's final figure with the same outline and a near-equal cell count; what in the new placement shortened it was not read.
+``signoff/pending`` lists the item (``gmm:record:wire_length_um``) until a ``--record`` run of this layout renews ``runs/signoff.csv``, and that run, and a release run after it, were not made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (route-11, route-12)
+     - route-13
+   * - setup at SS, worst
+     - +20.2 ps
+     - +21.0 ps (``u_sched.entry_pending[77]`` to ``u_sched.freed_stream[1]``)
+   * - hold at FF, worst
+     - +2.2 ps (``sen_tid[0]`` to ``capture_stream[0]``)
+     - +3.5 ps (``g_pair[0].u_landing.entry[681]`` to ``u_member_b`` ``wd_in[25]``)
+   * - cells in the final netlist
+     - 104,685
+     - 104,008
+   * - standard-cell area
+     - 15,811.7 um2
+     - 15,738.8 um2
+   * - wire length
+     - 942,458 um
+     - 910,706 um
+   * - workload power at TT, an estimate
+     - 86.41 mW
+     - 86.15 mW
+   * - static drop, VDD and VSS
+     - 1.36%, 1.43%
+     - 1.32%, 1.24%
+   * - clock-pin slew at TT
+     - 47.9 ps
+     - 36.9 ps
+   * - port registers from the mean arrival, worst
+     - 21.9 ps (``clk``), 24.7 ps (``lite_clk``)
+     - 25.3 ps (``clk``, FF), 9.6 ps (``lite_clk``, SS)

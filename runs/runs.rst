@@ -278,3 +278,13 @@ A record of each run that decided something is beside this table.
      - 0 (router)
      - not read
      - ``eco-2.rst``
+   * - route-13
+     - ``697b8a9``, flow of ``8245d93`` to ``5_3_eco`` and of ``9dba43b`` after it, one clean clone with no build folder
+     - 6_final, GDS, views; release run SIGNOFF FAIL, 28 passed, record failed on the wire length (910,706 against 942,458 um recorded); first attempt stopped in the incremental ECO route (DRT-1231)
+     - -23.3 at global route, -37.6 after the full ECO route, +21.0 after the SLVT swaps (finish report and slack check)
+     - -165.9 at global route, 0
+     - +3.5 (FF, slack check)
+     - 0 (26.17%)
+     - 0 (router, detailed route and full ECO route); sign-off drc passed on 154 of 770 windows, and on 4 further draws of 154
+     - 15,738.8 (sign-off)
+     - ``route-13.rst``
