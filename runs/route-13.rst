@@ -145,3 +145,68 @@ The shorter wiring comes before the ECO: route-13's detailed route at ``5_2_rout
    * - port registers from the mean arrival, worst
      - 21.9 ps (``clk``), 24.7 ps (``lite_clk``)
      - 25.3 ps (``clk``, FF), 9.6 ps (``lite_clk``, SS)
+
+The project's own steps
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - layout, GDS and hand-off views (second attempt)
+     - passed
+     - 5,924 s
+   * - abstract LEF check
+     - passed, 658 pin shapes against 905 obstructions
+     - 1 s
+   * - abstract in a parent
+     - passed
+     - 35 s
+   * - whole sign-off run
+     - ``SIGNOFF FAIL``, record only (above)
+     - 3,094 s
+   * - scan shift on the final netlist
+     - ``SCAN SHIFT PASS``, 12 chains of 1,565 or 1,566 flops
+     - 348 s
+   * - four-state run
+     - ``FOURSTATE PASS``, 3,020 cycles
+     - 13 s
+   * - floorplan, wiring and SLVT checks
+     - all passed, 537 of 104,131 standard cells SLVT (0.52%), highest signal layer M7, nothing in the notch
+     - 82 s
+   * - bench figures
+     - hits in 5 cycles, 40,000 lane cycles per Gaussian x1000
+     - 0 s
+   * - hold buffers by class
+     - 1,581 at ``4_2_hold`` (port 689, SRAM 681, functional 136, scan 74, mixed 1), 24 at ``5_1_grt``, 243 in the ECO (SRAM 168, scan 51, functional 14, port 9, mixed 1)
+     - 13 s
+   * - worst paths of the final database
+     - passed
+     - 299 s
+
+The second command ended ``9 passed, 1 failed`` (``failed: whole sign-off run``) after 2 hours 43 minutes (``/usr/bin/time``: 2:43:28 elapsed, 39.0 GB largest resident set).
+
+Further DRC draws
+-----------------
+
+``signoff run signoff/gmm.toml --only drc --seed N -j 2 --out build/signoff/drc-N`` ran on this run's GDS for seeds 101 to 104 beside its sign-off run, and each passed (3 of 3 items, about 3,480 s each).
+``scripts/drc_coverage.py`` counts the occupied windows that the five draws cover::
+
+    build/signoff/gmm: 154 window files, 3 holding only a stray filler, 0 not placed, 151 windows not drawn before, 151 occupied windows covered so far
+    build/signoff/drc-101: ... 82 windows not drawn before, 233 occupied windows covered so far
+    build/signoff/drc-102: ... 55 windows not drawn before, 288 occupied windows covered so far
+    build/signoff/drc-103: ... 35 windows not drawn before, 323 occupied windows covered so far
+    build/signoff/drc-104: ... 18 windows not drawn before, 341 occupied windows covered so far
+    covered 341 of 583 occupied windows (58.5%), and 0 empty windows
+    drc_coverage: FAIL coverage 58.5% is under 90%
+
+The draws of release 1.1 do not count here, since the GDS is a new layout.
+
+Open after this run
+-------------------
+
+- The release verdict: a ``--record`` run of this layout, then a release run of one command from an empty build folder at the commit that carries the renewed ``runs/signoff.csv``.
+- Why the kept wires left the SE pin of ``entry[219]`` without access in the incremental ECO route was not read; the full route is the stage's fallback until it is.
+- DRC coverage on this GDS, 58.5% against the aim of 90%.

@@ -16,7 +16,7 @@ Its first attempt, at `8245d93`, stopped in the ECO route on a pin without acces
 A single command from an empty build folder at `9dba43b` has not been run.
 Every timing, layout and function check of the sign-off run passed; the record check failed because the wire length, 910,706 um, is 3.4% under the 942,458 um that route-11 recorded in `runs/signoff.csv`, outside its 2% bound, and route-13's wires were already that short at its detailed route, before the ECO (`runs/route-13.rst`).
 `signoff/pending` lists that item until a `--record` run of this layout renews `runs/signoff.csv`, which was not run.
-The project's own checks of the same run are listed in `runs/route-13.rst`.
+The project's own steps of the same command passed (`9 passed, 1 failed`, the failure being the sign-off run), as `runs/route-13.rst` lists.
 The last signed-off design is release 1.1, tag `v1.1` (commit `9faef42`, run route-12), and release 1.0 is tag `v1.0` (commit `0e26f20`); both withdraw such a read at a core reset.
 The figures below are route-13's unless marked as a release's.
 
