@@ -204,9 +204,28 @@ Further DRC draws
 
 The draws of release 1.1 do not count here, since the GDS is a new layout.
 
+Record run
+----------
+
+A later ``--record`` run judged the same databases, in the same clone at ``9dba43b``, without DRC draws beside it::
+
+    make signoff_run SIGNOFF_FLAGS="--record -j 14" -o build/gmm/6_final.odb -o build/gmm/6_final.gds -o build/gmm/1_synth.v
+
+It took 2,426 s (the routing check the last) and ended::
+
+    PASS  slack        42 of 42 items passed, 1053 s
+    PASS  ir           2 of 2 items passed, 2147 s
+    PASS  routing      6 of 6 items passed, 2426 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS gmm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every figure equals the release run's above but the RTL simulation time (22.1 s against 26.6 s).
+The new ``runs/signoff.csv`` holds route-13's wire length (910,706 um), cell area, slacks, power, synthesized cells and timed endpoints in place of route-11's, and the ``signoff/pending`` row was removed with it.
+The same four mutants survive.
+
 Open after this run
 -------------------
 
-- The release verdict: a ``--record`` run of this layout, then a release run of one command from an empty build folder at the commit that carries the renewed ``runs/signoff.csv``.
+- The release verdict: a release run of one command from an empty build folder at the commit that carries the renewed ``runs/signoff.csv``.
 - Why the kept wires left the SE pin of ``entry[219]`` without access in the incremental ECO route was not read; the full route is the stage's fallback until it is.
 - DRC coverage on this GDS, 58.5% against the aim of 90%.

@@ -15,7 +15,7 @@ Run route-13 (`runs/route-13.rst`) built that RTL from synthesis in a clean clon
 Its first attempt, at `8245d93`, stopped in the ECO route on a pin without access point (DRT-1231); commit `9dba43b` makes that stage route every net again in that case, and the same clone, moved to `9dba43b`, ran the same command again, keeping the stages before the ECO route by their stamps.
 A single command from an empty build folder at `9dba43b` has not been run.
 Every timing, layout and function check of the sign-off run passed; the record check failed because the wire length, 910,706 um, is 3.4% under the 942,458 um that route-11 recorded in `runs/signoff.csv`, outside its 2% bound, and route-13's wires were already that short at its detailed route, before the ECO (`runs/route-13.rst`).
-`signoff/pending` lists that item until a `--record` run of this layout renews `runs/signoff.csv`, which was not run.
+A `--record` run of the same layout then ended `SIGNOFF PASS` and renewed `runs/signoff.csv` (`runs/route-13.rst`), and a release run of one command from an empty build folder at the commit that carries it has not yet ended.
 The project's own steps of the same command passed (`9 passed, 1 failed`, the failure being the sign-off run), as `runs/route-13.rst` lists.
 The last signed-off design is release 1.1, tag `v1.1` (commit `9faef42`, run route-12), and release 1.0 is tag `v1.0` (commit `0e26f20`); both withdraw such a read at a core reset.
 The figures below are route-13's unless marked as a release's.
@@ -87,7 +87,7 @@ With unit boundaries kept (`scripts/unit_cells.tcl`), 12 lanes synthesize to 127
 Closed: the specification and interface (`doc/`), the reference model, the full-size RTL, the bench (all runs pass with the sustained figure at its limit), coverage, mutants, the two Murphi models, the four-state check, the constraints of both modes, the outline with its notch keep-out, the flow from synthesis to GDS and the hand-off views, the integration notes, release 1.0 (SIGNOFF PASS with `--release`, tag `v1.0`), and release 1.1 (SIGNOFF PASS with `--release` in one command, tag `v1.1`), which added the tree-order scan walk and the SRAM delay chains in the tree stage, extraction as stage `5_3_extract`, the ECO route of changed nets only, setup mended on the routed wires by SLVT swaps, and an abstract whose pins are clear of obstructions, with its own check and a parent-style test.
 
 Open:
-- main's design is not signed off: route-13's release run fails only its record check, on the wire length (above and `signoff/pending`), and a `--record` run and a release run of one command from an empty build folder at `9dba43b` have not been run;
+- main's design is not signed off until a release run of one command from an empty build folder passes at the commit that carries route-13's record;
 - the incremental ECO route of route-13 stopped on a pin without access point (DRT-1231) on a flop that the ECO left alone, and the stage fell back to routing every net (`runs/route-13.rst`); why the kept wires leave that pin without access was not read;
 - the ECO's figures move in its route by more than the aim of 2 ps: in release 1.1 it times the nets it changes without wires (`[WARNING EST-0027] no estimated parasitics. Using wire load models.`), and setup fell from +20.0 to -1.7 ps and hold at FF from +6.0 to +2.8 ps, which the SLVT swaps of `5_5_eco_vt` mend for setup; in route-13's full route setup fell from +20.0 to -37.6 ps and hold at FF from +6.0 to +3.5 ps, and 25 swaps gave +21.0 ps. Trial eco-2 (`runs/eco-2.rst`) estimated the changed nets from their placement instead, and did worse after the route (setup -4.4 ps, hold at FF -6.3 ps), so the flow keeps 1.1's ECO. The routed source that OpenROAD offers stopped with RSZ-0074;
 - DRC coverage: on release 1.1's GDS twenty draws of 154 windows (the sign-off run's and seeds 101 to 119) all pass and cover 438 of the die's 583 windows with cells or wires, 75.1% against an aim of 90% (`scripts/drc_coverage.py`, `runs/route-12.rst`); on route-13's GDS five draws (the sign-off run's and seeds 101 to 104) pass, with the coverage in `runs/route-13.rst`. Each draw favours dense windows, and the sparse windows beside the SRAMs and along the notch stay unchecked;
