@@ -226,6 +226,6 @@ The same four mutants survive.
 Open after this run
 -------------------
 
-- The release verdict: a release run of one command from an empty build folder at the commit that carries the renewed ``runs/signoff.csv``.
+- The release verdict: a release run of one command from an empty build folder at the commit that carries the renewed ``runs/signoff.csv``; run route-14 (``runs/route-14.rst``) made it and ended ``SIGNOFF PASS``.
 - Why the kept wires left the SE pin of ``entry[219]`` without access in the incremental ECO route was not read; the full route is the stage's fallback until it is.
 - DRC coverage on this GDS, 58.5% against the aim of 90%.

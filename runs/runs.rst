@@ -280,7 +280,7 @@ A record of each run that decided something is beside this table.
      - ``eco-2.rst``
    * - route-13
      - ``697b8a9``, flow of ``8245d93`` to ``5_3_eco`` and of ``9dba43b`` after it, one clean clone with no build folder
-     - 6_final, GDS, views; release run SIGNOFF FAIL, 28 passed, record failed on the wire length (910,706 against 942,458 um recorded); first attempt stopped in the incremental ECO route (DRT-1231)
+     - 6_final, GDS, views; release run SIGNOFF FAIL, 28 passed, record failed on the wire length (910,706 against 942,458 um recorded); first attempt stopped in the incremental ECO route (DRT-1231); a later ``--record`` run of the same databases SIGNOFF PASS (28 passed), which renewed ``runs/signoff.csv``
      - -23.3 at global route, -37.6 after the full ECO route, +21.0 after the SLVT swaps (finish report and slack check)
      - -165.9 at global route, 0
      - +3.5 (FF, slack check)
@@ -288,3 +288,13 @@ A record of each run that decided something is beside this table.
      - 0 (router, detailed route and full ECO route); sign-off drc passed on 154 of 770 windows, and on 4 further draws of 154
      - 15,738.8 (sign-off)
      - ``route-13.rst``
+   * - route-14
+     - ``79a2de4`` (tag ``v1.2``), one ``make signoff`` from an empty build folder
+     - 6_final, GDS, views; release run SIGNOFF PASS (29 checks passed, 5 N/A); the project's own checks passed (10 of 10); incremental ECO route stopped (DRT-1231) and the full route followed; the same databases as route-13
+     - -23.3 at global route, -37.6 after the full ECO route, +21.0 after the SLVT swaps (finish report and slack check)
+     - -165.9 at global route, 0
+     - +3.5 (FF, slack check)
+     - 0 (26.17%)
+     - 0 (router, detailed route and full ECO route); sign-off drc passed on 154 of 770 windows, and on 9 further draws of 154 on route-13's GDS of the same geometry; 10 draws cover 387 of 583 occupied windows
+     - 15,738.8 (sign-off)
+     - ``route-14.rst``
