@@ -77,18 +77,20 @@ signoff:
 	bash scripts/signoff.sh
 
 # TRIALS
-# The scan chains walked again in the order of the clock tree on the tree
-# stage's database, then the hold repair of 4_2_hold (runs/stitch-2.rst).
-# The flow does not use the new order yet.
+# Trial stitch-2 (runs/stitch-2.rst, commit 028b5b9): the scan chains walked
+# again in the order of the clock tree on the tree stage's database, then the
+# hold repair of 4_2_hold. The tree stage has walked them so itself since
+# commit e3dbf82, and neither make signoff nor CI runs this target.
 scan_order_trial: $(BUILD_DIR)/4_1_cts.odb
 	mkdir -p $(BUILD_DIR)/trial
 	INPUT_DB=$< OUTPUT_DB=$(BUILD_DIR)/trial/4_2_scan_order.odb REPORT_DIR=$(BUILD_DIR)/trial \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit flow/scan_order_trial.tcl > $(BUILD_DIR)/trial/scan_order.log 2>&1
 	grep scan_order $(BUILD_DIR)/trial/scan_order.log
 
-# The router's own checker in one window of the routed database, before and
-# after the extraction that the ECO stage starts with (runs/route-9.rst). The
-# window is in database units.
+# Trial eco-1 (runs/eco-1.rst, commit 1337cc5): the router's own checker in
+# one window of the routed database, before and after the extraction that
+# the ECO stage started with until 5_3_extract became a stage of its own. The
+# window is in database units, and neither make signoff nor CI runs this target.
 PROBE_BOX ?= 136000 112000 160000 137000
 PROBE = INPUT_DB=$(1) PROBE_DIR=$(BUILD_DIR)/probe PROBE_NAME=$(2) PROBE_EXTRACT=$(3) PROBE_BOX="$(PROBE_BOX)" \
   openroad -no_init -no_splash -threads $(THREADS) -exit flow/eco_patch_probe.tcl > $(BUILD_DIR)/probe/$(2)_$(3).log 2>&1

@@ -118,10 +118,10 @@ The status column says what has been run, and is updated as runs come in.
      - medium
      - Two plain flip-flops follow each synchroniser, and only their output resets logic and enables clock gates.
      - structure of ``reset_sync``; timing of the reset paths at sign-off
-     - passes: the reset flip-flops to every synchronous reset and clock-gate enable are ordinary timed paths, met in both modes at every corner in the release run of ``v1.0`` (run route-9) and in run route-10
+     - passes: the reset flip-flops to every synchronous reset and clock-gate enable are ordinary timed paths, met in both modes at every corner in the release runs of ``v1.0`` (run route-9), ``v1.1`` (run route-12) and ``v1.2`` (run route-14)
    * - C5
      - A read waits for ARREADY when ``rst_n`` acts alone.  The core reset clears ARVALID, reloads ARADDR and ARLEN from the next request and advances ARID, so the read is withdrawn and changed, which AXI forbids, while the DRAM controller keeps running.
      - medium
      - A read offered at a core reset stays offered with its fields and its own generation until ARREADY, and its beats are dropped.  When the two resets overlap, which the core cannot tell from power-up, the read is withdrawn and the integration notes require the DRAM port's reset with them.
      - bench ``held_read`` run
-     - passes: bench ``held_read`` run on the RTL and on the synthesized and final netlists of run route-13.  It fails on the RTL before the fix, where ARVALID falls at the edge at which the reset acts
+     - passes: bench ``held_read`` run on the RTL and on the synthesized and final netlists of run route-13 and of release ``v1.2`` (run route-14).  It fails on the RTL before the fix, where ARVALID falls at the edge at which the reset acts

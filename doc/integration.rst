@@ -6,14 +6,8 @@ These notes give what the parent chip reads from it and what the chip must provi
 The ports, registers and the outcome of colliding requests are in ``interface.rst``.
 
 Every figure below names the run it comes from.
-The views, the pin map and the figures of the sign-off checks (static drop, clocks, power) are those of run route-9 (RTL of ``a49a799``, flow of ``545793c``, ``runs/route-9.rst``), built from an empty build folder, and of its release run at ``0e26f20`` (tag ``v1.0``), which ended SIGNOFF PASS.
-Run route-10 (``runs/route-10.rst``) rebuilt them with one ``make signoff`` at ``760850a`` and gave the same views and sign-off figures.
-Route-9 repeated route-8's figures exactly.
-Release 1.1 (tag ``v1.1``, commit ``9faef42``) was built and signed off by run route-12 (``runs/route-12.rst``) in one ``make signoff`` with ``--release``, and it repeated run route-11 (``runs/route-11.rst``) exactly, so route-11's figures are 1.1's.
-Its views differ from ``v1.0``'s in the abstract, whose pins are now clear of obstructions (below), and in the netlist, SPEF and timing models of a layout with 1,599 hold buffers instead of 5,820.
-Where a figure below is route-11's, and so 1.1's, it says so; the others remain ``v1.0``'s.
-Run route-13 (``runs/route-13.rst``) built the RTL of ``697b8a9``, which holds a read over a core reset (Resets, below), with the flow of ``9dba43b``, and it is not signed off, since its release run failed the record check on the wire length.
-Its sign-off figures (static drop 1.32% and 1.24%, clock-pin slew 36.9 ps, workload power 86.1 mW) are in that record, and the figures below are not yet updated to it.
+The views, the pin map and the figures of the sign-off checks (static drop, clocks, power) are those of release 1.2 (tag ``v1.2``, commit ``79a2de4``), which run route-14 (``runs/route-14.rst``) built from an empty build folder and signed off in one ``make signoff`` with ``--release``.
+Release 1.2 holds a read over a core reset (Resets, below), which releases 1.0 and 1.1 withdraw, and its views replace theirs.
 
 Deliverables
 ------------
@@ -55,17 +49,17 @@ A model holds:
 - clock-to-output arcs from ``clk`` or ``lite_clk`` at every timed output
 - the minimum and maximum clock tree path of each clock pin, and the insertion delay is part of every other arc too
 
-The slow model of run route-9 has 429 setup, 427 hold and 159 clock-to-output arcs, 851 of them against ``clk`` and 164 against ``lite_clk``, as in runs route-3, route-6 and route-8.
+The slow model of run route-14 has 429 setup, 427 hold and 159 clock-to-output arcs, 851 of them against ``clk`` and 164 against ``lite_clk``.
 The SRAM views are typical only and carry a 10% derate in the SDC, so any arc whose path passes through an SRAM is an estimate at every corner.
 
 The kit's extraction rules have one corner, so one SPEF serves SS, TT and FF.
-In run route-9 the wire capacitance read 151.2 pF at all three corners.
+In run route-14 the wire capacitance read 157.7 pF at all three corners.
 
 The timer writes each mode's SDC (``flow/views.tcl`` with ``VIEW=sdc``) after reading the project's constraints on the final clock tree at the slow corner.
 Every value is resolved in the written file, including the port budgets, which stand as numbers against the register clock pin nearest the mean arrival (``-reference_pin``), so the file needs no script of ours and reads in any standard STA tool together with the netlist and SPEF.
 The reference pins lie inside the block, so this file serves timing of the block itself and not the Liberty views.
 Its values are in ps and fF, the units of the ASAP7 libraries, and it sets no units of its own.
-The views of run route-9 were written so.
+The views of run route-14 were written so.
 
 Outline, notch and keep-outs
 ----------------------------
@@ -132,7 +126,7 @@ The M9 lanes of the west leg end 0.071 um short of the south and north edges, an
 The parent feeds the M9 pins from above, with straps on Pad and V9 arrays onto the pins.
 pdngen keeps a parent's M8 and M9 straps off a macro's pins and obstructions on the same layer, so none of them cross the L.
 ``make parent_test`` places the block in a parent 21.6 um larger on every side, with M8, M9 and Pad straps 1.6 um wide at the block's pitch of 21.6 um.
-On the abstract of run route-11's final database the test found both nets connected to all ten pins of each, no grid shape within spacing of the block's obstructions, and nine parent nets routed to pins on the west, south and notch edges with no router violation.
+On the abstract of run route-14's final database the test found both nets connected to all ten pins of each, no grid shape within spacing of the block's obstructions, and nine parent nets routed to pins on the west, south and notch edges with no router violation.
 On ``gmm_top_uncut.lef`` the M9 shapes of the V9 vias on the pins overlapped the M9 obstructions in 240 places.
 
 Pins
@@ -140,7 +134,7 @@ Pins
 
 Signal pins are 0.2 um deep on the outline, on the routing tracks of their layer, spread evenly along their segment in bus order.
 The ``feat_`` pins are on the notch's south inner edge (y = ``H``/2) and none are on its west inner edge.
-The tables below are generated by ``scripts/pin_table.py`` from the abstract LEF of ``make views`` (here run route-9's, which gives the same tables as route-3's, route-6's and route-8's), and centres run along the edge in um.
+The tables below are generated by ``scripts/pin_table.py`` from the abstract LEF of ``make views`` (here run route-14's), and centres run along the edge in um.
 The pins come from the floorplan script, so they are the same in every run.
 
 .. list-table:: Signal pins
@@ -536,26 +530,23 @@ The requirement allows a static drop of 3% of the supply on each rail.
 The block's share was measured with ideal supplies on its M9 pins, at the workload power of the power check below, so it is an estimate for the same reason.
 The drop of the parent's grid up to the M9 pins adds to the block's share, so the parent has only what is left of 3% on each rail.
 
-.. list-table:: Static drop, release run of ``v1.0`` (route-9) and sign-off run of route-11
+.. list-table:: Static drop, release run of route-14
    :header-rows: 1
 
    * - rail
      - limit
-     - block's share, ``v1.0``
-     - block's share, route-11
-     - left for the parent, route-11
+     - block's share
+     - left for the parent
    * - VDD
      - 3%
-     - 1.35% (9.44 mV)
-     - 1.36% (9.55 mV)
-     - 1.64%
+     - 1.32% (9.24 mV)
+     - 1.68%
    * - VSS
      - 3%
-     - 1.33% (9.34 mV)
-     - 1.43% (10.0 mV)
-     - 1.57%
+     - 1.24% (8.68 mV)
+     - 1.76%
 
-Both rails' worst point is at the clock buffer ``clkbuf_4_2__f_clk`` (51.5, 78.6 um) in both runs.
+Both rails' worst point is at the clock buffer ``clkbuf_4_0__f_clk`` (51.5, 33.2 um).
 
 Clocks
 ------
@@ -567,9 +558,10 @@ In scan shift both clocks run at 100 MHz in phase.
 
 The block's tree runs from each clock pin to its clock gates and ungated registers, and ``lite_clk`` was given buffers at its root until its mean arrival matched that of ``clk``.
 The SRAM clock pins hang on the register tree, each through a buffer of its own from a tree net that arrives ahead of the mean, with delay buffers until it lies near its clock's mean register arrival.
-At the tree stage of runs route-6 to route-9, which share one tree (``4_1_cts``, on estimated wires) the eight SRAM clock pins lay between 9.6 ps ahead of and 76.5 ps behind the mean, since three of them shared a delay buffer (``runs/route-6.rst``).  The late SRAMs cost no timing at the block's pins, and their input hold is closed inside the block.
+Each SRAM clock pin has a delay chain of its own, and at the tree stage of run route-14 (``4_1_cts``, on estimated wires) the eight pins lay between 6.9 ps ahead of and 5.4 ps behind the mean.
+The SRAMs' input hold is closed inside the block.
 
-.. list-table:: Clock figures, run route-9, release run
+.. list-table:: Clock figures, run route-14, release run
    :header-rows: 1
 
    * - figure
@@ -577,24 +569,24 @@ At the tree stage of runs route-6 to route-9, which share one tree (``4_1_cts``,
      - TT
      - FF
    * - ``clk`` mean arrival at the registers
-     - 333.3 ps
-     - 259.7 ps
-     - 218.4 ps
+     - 333.5 ps
+     - 260.1 ps
+     - 218.7 ps
    * - ``lite_clk`` mean arrival at the registers
-     - 345.8 ps
-     - 259.0 ps
-     - 209.9 ps
+     - 341.6 ps
+     - 257.2 ps
+     - 210.0 ps
    * - port registers, furthest from the mean (``clk``, ``lite_clk``)
-     - 21.1 ps, 52.6 ps
-     - 15.2 ps, 39.1 ps
-     - 12.1 ps, 31.6 ps
+     - 21.7 ps, 9.6 ps
+     - 24.0 ps, 7.2 ps
+     - 25.3 ps, 5.6 ps
    * - worst clock pin slew
      -
-     - 46.0 ps
+     - 36.9 ps
      -
 
-The port register furthest from the ``lite_clk`` mean is ``u_regs.cmd_request`` at every corner, within the limit of 100 ps for that clock.
-The sign-off's clock skew over the block's registers, which leaves the SRAM clock pins out, was 75.4 ps in the same run.
+The port register furthest from the ``lite_clk`` mean is ``u_regs.score_shift[2]`` at every corner, within the limit of 100 ps for that clock.
+The sign-off's clock skew over the block's registers, which leaves the SRAM clock pins out, was 75.8 ps in the same run.
 
 The parent's tree must drive both clock pins in phase.
 The Liberty views carry the block's insertion delay in their arcs, so the parent times its own registers against those arcs and does not balance them to the block's registers by hand.
@@ -707,7 +699,7 @@ At eight lanes and eight selected Gaussians per senone the port needs 0.65 R bea
 Scan
 ----
 
-Scan has 12 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and in runs route-3 to route-9 each held 1,565 or 1,566 flip-flops.
+Scan has 12 chains, each from ``scan_in[i]`` to ``scan_out[i]``, and in run route-14 each held 1,565 or 1,566 flip-flops.
 The parent connects the 26 scan ports to the chip's test controller.
 We assume no stitching across blocks.
 
@@ -742,23 +734,23 @@ A chain's polarity is the parity of its flip-flops and of any inverters on it, w
 Power
 -----
 
-The power check of run route-9's release run simulated the workload bench (``test=workload``, 36.1 us) on the final netlist with its parasitics, in the func mode at the TT corner (the sign-off default, since ``[power]`` in ``signoff/gmm.toml`` names only the workload).
+The power check of run route-14's release run simulated the workload bench (``test=workload``, 36.1 us) on the final netlist with its parasitics, in the func mode at the TT corner (the sign-off default, since ``[power]`` in ``signoff/gmm.toml`` names only the workload).
 
-.. list-table:: Power, run route-9, release run, TT
+.. list-table:: Power, run route-14, release run, TT
    :header-rows: 1
 
    * - part
      - power (mW)
    * - SRAM macros, an estimate
-     - 64.8
+     - 64.79
    * - clock network
-     - 8.9
+     - 8.84
    * - sequential cells
-     - 5.1
+     - 5.17
    * - combinational cells
-     - 7.6
+     - 7.35
    * - total, an estimate
-     - 86.4
+     - 86.15
 
 The SRAM figure is only what the typical-only fakeram views and the per-macro figures of the limits file state (5 mW for each 256x128 and 6 mW for each 2048x39), so it and the total are estimates.
 The activity comes from a simulation without cell delays, so glitch power is left out.
